@@ -75,7 +75,8 @@ $(eval $(call stage,pdn,3_pdn.odb,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow
 $(eval $(call stage,place,4_place.odb,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl \
 	flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
-$(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/timing_summary.tcl flow/common.tcl flow/scan.tcl $(SDC_FUNC)))
+$(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/timing_summary.tcl flow/common.tcl flow/scan.tcl \
+	$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/5_cts.odb flow/route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
 $(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_route.odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
@@ -142,3 +143,6 @@ print-ci-targets:
 # PROTOCOL MODELS
 model:
 	model/run.sh
+
+# OWN LAYOUT CHECKS AND THE WHOLE SIGN-OFF
+-include mk/*.mk

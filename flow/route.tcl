@@ -63,9 +63,14 @@ detailed_route -output_drc $reports_dir/6_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # FILL
-# Every gap in the rows gets a decap or filler cell, in the same threshold voltage as the taps.
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# A filler must match the implant of the cells beside it, so decap and filler cells are listed
+# in all three threshold voltages. An RVT-only list stops at the first LVT gap (DPL-0050).
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -1,0 +1,117 @@
+.PHONY: check-vt check-vt-fault check-outline check-outline-fault clock-report-file signoff signoff-run
+
+OWN_CHECKS_DIR := build/ownchecks
+FINAL_DB := $(BUILD_DIR)/6_final.odb
+
+# THRESHOLD VOLTAGE SHARE
+VT_DB ?= $(FINAL_DB)
+
+check-vt: $(VT_DB)
+	mkdir -p $(OWN_CHECKS_DIR)
+	VT_DB=$(VT_DB) $(OPENROAD) scripts/check_vt_share.tcl 2>&1 | tee $(OWN_CHECKS_DIR)/check_vt.log
+
+# The check must fail on a copy with three in ten RVT and LVT cells moved to SLVT.
+check-vt-fault: $(VT_DB)
+	mkdir -p $(OWN_CHECKS_DIR)
+	DAMAGE_INPUT=$(VT_DB) DAMAGE_OUTPUT=$(OWN_CHECKS_DIR)/vt_damaged.odb \
+		$(OPENROAD) tests/faults/vt_slvt_swap.tcl > $(OWN_CHECKS_DIR)/vt_damage.log 2>&1
+	! VT_DB=$(OWN_CHECKS_DIR)/vt_damaged.odb $(OPENROAD) scripts/check_vt_share.tcl \
+		> $(OWN_CHECKS_DIR)/check_vt_fault.log 2>&1
+	grep -q '^VT FAIL SLVT is' $(OWN_CHECKS_DIR)/check_vt_fault.log
+
+# OUTLINE, UTILIZATION AND CELL COUNT
+OUTLINE_DB ?= $(FINAL_DB)
+FLOORPLAN_DB ?= $(BUILD_DIR)/2_floorplan.odb
+
+check-outline: $(OUTLINE_DB) $(FLOORPLAN_DB)
+	mkdir -p $(OWN_CHECKS_DIR)
+	OUTLINE_DB=$(OUTLINE_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_outline.tcl 2>&1 \
+		| tee $(OWN_CHECKS_DIR)/check_outline.log
+
+# The check must fail on a copy whose die and core are half as tall again.
+check-outline-fault: $(OUTLINE_DB) $(FLOORPLAN_DB)
+	mkdir -p $(OWN_CHECKS_DIR)
+	DAMAGE_INPUT=$(OUTLINE_DB) DAMAGE_OUTPUT=$(OWN_CHECKS_DIR)/outline_damaged.odb \
+		$(OPENROAD) tests/faults/outline_taller_die.tcl > $(OWN_CHECKS_DIR)/outline_damage.log 2>&1
+	! OUTLINE_DB=$(OWN_CHECKS_DIR)/outline_damaged.odb FLOORPLAN_DB=$(FLOORPLAN_DB) \
+		$(OPENROAD) scripts/check_outline.tcl > $(OWN_CHECKS_DIR)/check_outline_fault.log 2>&1
+	grep -q '^OUTLINE FAIL aspect_ratio, start_utilization' $(OWN_CHECKS_DIR)/check_outline_fault.log
+
+# CLOCK REPORT FOR HAND-OFF
+# Both corners are run even if the first misses a target, and the old reports are removed
+# first so that a crash never leaves a stale one in the hand-off file.
+CLOCK_REPORT_DB ?= $(FINAL_DB)
+CLOCK_REPORT_SPEF ?= $(BUILD_DIR)/handoff/moreen_rob.spef
+
+clock-report-file: $(CLOCK_REPORT_DB)
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/clock_report.txt $(REPORTS)/clock_report_slow.txt $(REPORTS)/clock_report_fast.txt
+	status=0; \
+	{ \
+		echo "Clock tree of $(CLOCK_REPORT_DB) in mode func, parasitics from $(or $(CLOCK_REPORT_SPEF),placement estimates)"; \
+		echo; \
+		for corner in slow fast; do \
+			CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
+				$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+			if [[ -f $(REPORTS)/clock_report_$$corner.txt ]]; then \
+				cat $(REPORTS)/clock_report_$$corner.txt; \
+			else \
+				echo "No clock report at the $$corner corner (see $(LOGS)/clock_report_$$corner.log)"; \
+				status=1; \
+			fi; \
+			echo; \
+		done; \
+	} > $(REPORTS)/clock_report.txt; \
+	cat $(REPORTS)/clock_report.txt; \
+	exit $$status
+
+# WHOLE SIGN-OFF
+# Only SIGNOFF PASS passes this step. OPEN, with items still pending, does not.
+SIGNOFF_OUT := build/signoff/moreen_rob
+
+signoff-run:
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log
+
+# Every step runs whatever the steps before it gave, and the target fails at the end if
+# any did. The steps are run through STEP_MAKE rather than a literal $(MAKE), so that
+# make -n lists them in order without running them.
+SIGNOFF_STEPS := signoff-run four-state four-state-fault scan-shift scan-shift-fault clock-report-file \
+	check-vt check-vt-fault check-outline check-outline-fault check-floorplan check-floorplan-fault
+STEPS_DIR := build/signoff/steps
+STEP_MAKE = $(MAKE) --no-print-directory SCAN_DB=$(FINAL_DB)
+STEP_LINE := ^(SIGNOFF|VT|OUTLINE|FOUR-STATE|SCAN) [A-Z]|^floorplan check:|^[0-9]+ targets missed|^every target met
+
+define signoff_step
+	if $(STEP_MAKE) $(1) 2>&1 | tee $(STEPS_DIR)/$(1).log; then result=PASS; else result=FAIL; fi; \
+		echo $$result > $(STEPS_DIR)/$(1).result
+
+endef
+
+signoff: final
+	rm -rf $(STEPS_DIR)
+	mkdir -p $(STEPS_DIR)
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
+	failed=0; \
+	{ \
+		printf '%-22s %-6s %s\n' step result "result lines"; \
+		printf '%-22s %-6s %s\n' final PASS "$(FINAL_DB) built"; \
+		for step in $(SIGNOFF_STEPS); do \
+			result=$$(cat $(STEPS_DIR)/$$step.result 2>/dev/null || echo FAIL); \
+			detail=$$(grep -E '$(STEP_LINE)' $(STEPS_DIR)/$$step.log 2>/dev/null | paste -sd ';' | sed 's/;/; /g' || true); \
+			if [[ $$step == *-fault && $$result == PASS ]]; then \
+				detail="the check failed on its damaged input, as it must"; \
+			elif [[ -z $$detail ]]; then \
+				detail=$$(grep -v '^\s*$$' $(STEPS_DIR)/$$step.log 2>/dev/null | tail -1 || true); \
+			fi; \
+			printf '%-22s %-6s %.90s\n' $$step $$result "$$detail"; \
+			[[ $$result == PASS ]] || failed=$$((failed + 1)); \
+		done; \
+	} > $(STEPS_DIR)/summary.txt; \
+	cat $(STEPS_DIR)/summary.txt; \
+	if [[ $$failed -gt 0 ]]; then \
+		echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed (logs in $(STEPS_DIR))"; \
+		exit 1; \
+	fi; \
+	echo "make signoff: every step passed"
