@@ -322,7 +322,7 @@ Each source's cells are released in sequence order, and every release gives exac
 
 A delivered cell is released once the block has started to read its last chunk, which is before it leaves on the packet bus. The fabric may send the cell named by ``crd_seq`` on the reserve in the clk_rx cycle after the message, while earlier cells of that source are still being read, and the block stores it.
 
-When every cell the fabric sent has had its message, the fabric again holds 16 cell credits per source, CHUNK_POOL chunks and every reserve. A fabric that keeps the send rule never sees a drop for space, and DROP_SPACE stays 0.
+When every cell the fabric sent has had its message, the fabric again holds 16 cell credits per source, CHUNK_POOL chunks and every reserve. A fabric that keeps the send rule never sees a drop for space, and DROP_SPACE stays 0. A fabric that sends without chunk credits can see drops for space. A cell that finds no free word in a bank it covers is released in its turn with ``crd_chunks`` = k and ``crd_lost`` = 0, and is counted in DROP_SPACE. The store then holds at most 64 cells of 256 bytes.
 
 Window and drops
 ~~~~~~~~~~~~~~~~

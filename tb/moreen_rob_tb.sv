@@ -720,6 +720,9 @@ module moreen_rob_tb;
     int pairs_in_order;
     longint messages;
     bit once;
+    longint space_before;
+    int later_cells;
+    int stored_cells;
     write_timeout(128);
 
     // credit_order_after_drop at every start row
@@ -859,6 +862,60 @@ module moreen_rob_tb;
     write_timeout(128);
     group_end("timeout_against_arriving_head", model.maybe_lost > 0 && model.maybe_delivered > 0,
               $sformatf("(%0d skipped, %0d delivered)", model.maybe_lost, model.maybe_delivered));
+
+    // space_drop_fault
+    // A fabric that ignores its chunk credits fills the banks while the packet bus is held. Which cells find no free word
+    // depends on the start-bank choice, so each one must either arrive in order or be released with its chunks as DROP_SPACE.
+    group_begin();
+    write_timeout(1024);
+    fabric.pool_ignored = 1;
+    packet.hold_low = 400;
+    for (int n = 0; n < 16; n++)
+      for (int s = 0; s < 8; s++)
+        fabric.plan_cell(s, n % 2 == 0 ? 256 : $urandom_range(64, 256), 0, model.SPACE, 0);
+    wait (packet.hold_low == 0);
+    wait_drained();
+    repeat (200) @(posedge clk_core);
+    model.settle_space();
+    space_before = model.count_space;
+    group_end("space_drop_fault", space_before > 0, $sformatf("(%0d of 128 cells dropped for space)", space_before));
+
+    // full_store_after_space_drops
+    // Every head is held back, so nothing is read while the 120 later cells arrive. A 256-byte cell takes one word in
+    // every bank, so exactly the first 64 of them to arrive are stored if no word was lost, and the other 56 are dropped.
+    group_begin();
+    write_timeout(65535);
+    first = model.cell_src.size();
+    order_from = model.start_order.size();
+    for (int n = 0; n < 16; n++)
+      for (int s = 0; s < 8; s++)
+        fabric.plan_cell(s, 256, 0, model.SPACE, n == 0 ? 600 : 0);
+    wait_drained();
+    repeat (200) @(posedge clk_core);
+    model.settle_space();
+    fabric.pool_ignored = 0;
+    later_cells = 0;
+    stored_cells = 0;
+    for (int i = order_from; i < model.start_order.size(); i++) begin
+      int id;
+      id = model.start_order[i];
+      if (id < first + 8)
+        continue;
+      if (model.cell_received[id]) begin
+        stored_cells++;
+        if (later_cells >= 64)
+          fail($sformatf("cell %0d (source %0d seq %0d) stored, though it arrived as later cell %0d of 120",
+                         id, model.cell_src[id], model.cell_seq[id], later_cells + 1));
+      end
+      else if (later_cells < 64)
+        fail($sformatf("cell %0d (source %0d seq %0d) dropped, though it arrived as later cell %0d of 120",
+                       id, model.cell_src[id], model.cell_seq[id], later_cells + 1));
+      later_cells++;
+    end
+    group_end("full_store_after_space_drops", later_cells == 120 && stored_cells == 64,
+              $sformatf("(%0d of %0d later cells stored)", stored_cells, later_cells));
+    check_counters("space_drop_fault");
+    write_timeout(128);
 
     // background mix with errors on every source
     group_begin();
@@ -1139,7 +1196,7 @@ module moreen_rob_tb;
     return delay >= timeout && delay <= timeout + SKIP_MARGIN;
   endfunction
 
-  // Each source's timeout on its own, and a TIMEOUT with bit 15 set
+  // Each source's timeout on its own, and TIMEOUT values with bit 15 set up to the largest
   task automatic test_timeout();
     int order[8] = '{5, 2, 7, 0, 3, 6, 1, 4};
     int lost[8];
@@ -1209,9 +1266,11 @@ module moreen_rob_tb;
         in_time = 0;
     group_end("timeout_per_source", in_time);
 
-    // TIMEOUT of 33000, half the sources at a time, the other half still delivering
-    write_timeout(33000);
+    // TIMEOUT of 33000 and of 65535, the largest value, half the sources at a time, the other half still delivering
     for (int half = 0; half < 2; half++) begin
+      int timeout;
+      timeout = half == 0 ? 33000 : 65535;
+      write_timeout(timeout);
       group_begin();
       for (int s = half; s < 8; s += 2) begin
         long_lost[s] = model.cell_src.size();
@@ -1219,16 +1278,16 @@ module moreen_rob_tb;
         fabric.plan_cell(s, 64, 0, model.DELIVER, 0);
       end
       start = core_cycle;
-      for (int n = 0; !fabric.skip_edge.exists(long_lost[half]) && core_cycle - start < 33000 + 4000; n++) begin
+      for (int n = 0; !fabric.skip_edge.exists(long_lost[half]) && core_cycle - start < timeout + 4000; n++) begin
         fabric.plan_cell(2 * (n % 4) + 1 - half, 64 + 32 * (n % 7), 0, model.DELIVER, 0);
         repeat (1000) @(posedge clk_core);
       end
       wait_drained();
       in_time = 1;
       for (int s = half; s < 8; s += 2)
-        if (!skip_in_time(long_lost[s], 33000))
+        if (!skip_in_time(long_lost[s], timeout))
           in_time = 0;
-      group_end($sformatf("timeout_above_32768_half_%0d", half), in_time);
+      group_end($sformatf("timeout_%0d_half_%0d", timeout, half), in_time);
     end
     write_timeout(1024);
   endtask

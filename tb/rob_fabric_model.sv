@@ -35,6 +35,7 @@ module rob_fabric_model #(
   int sent_once = -1;          // source of one sent-number message in the next cycle, sent even when quiet
   bit noise = 0;               // random values wherever a field carries no meaning
   bit inject_in_init = 0;      // send a stray cell while crd_init is high
+  bit pool_ignored = 0;        // fabric fault: send without chunk credits, the pool goes negative
 
   // CREDIT STATE
   int cell_credits[8];
@@ -216,7 +217,7 @@ module rob_fabric_model #(
         return 1;
       end
       chunks = moreen_rob_tb.model.cell_chunks[id];
-      pool_ok = pool >= chunks;
+      pool_ok = pool_ignored || pool >= chunks;
       reserve_ok = next_seq[s] == head_seq[s] && !reserve_used[s];
       if (cell_credits[s] == 0 || !(pool_ok || reserve_ok)) begin
         issue_blocked = 1;

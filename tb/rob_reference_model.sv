@@ -9,6 +9,7 @@ module rob_reference_model;
   localparam int LATE = 3;     // arrives after its skip
   localparam int MAYBE = 4;    // arrives as the timeout expires, either outcome
   localparam int FAULT = 5;    // duplicate or outside the window, no credit
+  localparam int SPACE = 6;    // sent without chunk credit: delivered or dropped for space
 
   // CELL TABLE
   int cell_src[$];
@@ -23,7 +24,7 @@ module rob_reference_model;
   bit cell_received[$];
   bit cell_credited[$];
   bit cell_passed[$];           // overtaken at the packet bus without arriving
-  int cell_resolution[$];       // for MAYBE: 0 open, 1 delivered, 2 lost
+  int cell_resolution[$];       // for MAYBE and SPACE: 0 open, 1 delivered, 2 lost or dropped
   int start_order[$];           // cells in the order of their start beats
 
   // DELIVERY ORDER
@@ -155,6 +156,11 @@ module rob_reference_model;
         if (counting)
           count_lost++;
       end
+      SPACE: begin
+        if (lost || chunks != cell_chunks[id])
+          moreen_rob_tb.fail($sformatf("credit source %0d seq %0d: crd_lost %0d crd_chunks %0d, expected 0 and %0d",
+                                       source, seq, lost, chunks, cell_chunks[id]));
+      end
       MAYBE: begin
         if (lost && chunks == 0) begin
           cell_resolution[id] = 2;
@@ -198,7 +204,7 @@ module rob_reference_model;
       moreen_rob_tb.fail($sformatf("cell %0d (source %0d seq %0d) delivered twice", id, source, cell_seq[id]));
       return;
     end
-    if (cell_fate[id] != DELIVER && cell_fate[id] != MAYBE) begin
+    if (cell_fate[id] != DELIVER && cell_fate[id] != MAYBE && cell_fate[id] != SPACE) begin
       moreen_rob_tb.fail($sformatf("cell %0d (source %0d seq %0d) should have been dropped (fate %0d)",
                                    id, source, cell_seq[id], cell_fate[id]));
       return;
@@ -206,6 +212,16 @@ module rob_reference_model;
     if (cell_fate[id] == MAYBE && cell_resolution[id] == 2) begin
       moreen_rob_tb.fail($sformatf("cell %0d (source %0d seq %0d) delivered after its skip", id, source, cell_seq[id]));
       return;
+    end
+    if (cell_fate[id] == SPACE) begin
+      if (cell_resolution[id] == 2) begin
+        moreen_rob_tb.fail($sformatf("cell %0d (source %0d seq %0d) delivered after it was taken as dropped for space",
+                                     id, source, cell_seq[id]));
+        return;
+      end
+      cell_resolution[id] = 1;
+      if (counting)
+        count_out++;
     end
     cell_received[id] = 1;
     delivered_cells++;
@@ -259,8 +275,24 @@ module rob_reference_model;
         if (cell_resolution[id] == 1)
           moreen_rob_tb.fail($sformatf("cell %0d (source %0d seq %0d) released but overtaken", id, cell_src[id], cell_seq[id]));
       end
+      SPACE: space_dropped(id);
       default: ;
     endcase
+  endfunction
+
+  function automatic void space_dropped(int id);
+    if (cell_resolution[id] != 0)
+      return;
+    cell_resolution[id] = 2;
+    if (counting)
+      count_space++;
+  endfunction
+
+  // Once the block has drained, a credited cell sent without chunk credit that never reached the packet bus was dropped for space.
+  function automatic void settle_space();
+    for (int id = 0; id < cell_src.size(); id++)
+      if (cell_fate[id] == SPACE && cell_epoch[id] == epoch && cell_credited[id] && !cell_received[id])
+        space_dropped(id);
   endfunction
 
   function automatic void damaged(string reason);
@@ -317,6 +349,7 @@ module rob_reference_model;
   endfunction
 
   function automatic void final_check();
+    settle_space();
     for (int s = 0; s < 8; s++)
       for (int i = expect_index[s]; i < expect_queue[s].size(); i++) begin
         int id;
@@ -337,6 +370,8 @@ module rob_reference_model;
         moreen_rob_tb.fail($sformatf("cell %0d (source %0d seq %0d) has no credit message", id, cell_src[id], cell_seq[id]));
       if (cell_fate[id] == MAYBE && cell_resolution[id] == 0)
         moreen_rob_tb.fail($sformatf("race of cell %0d never resolved", id));
+      if (cell_fate[id] == SPACE && cell_resolution[id] == 0)
+        moreen_rob_tb.fail($sformatf("cell %0d sent without chunk credit neither delivered nor dropped", id));
     end
   endfunction
 endmodule

@@ -22,7 +22,7 @@ Figures come from the runs named; "place 3" is the placement of the netlist of c
 | SLVT share | at most 28% | 3.9% | place 3 | met |
 | outline, starting utilization | about 2:1, 53% | 306.2 x 154.4 um, 52.9% | place 3 | met |
 | placed cells | about 48,000 | 95,147 | place 3 | missed (signoff/pending) |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | bench | open (signoff/pending) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | bench | met |
 | setup and hold at SS and FF, both modes | no negative slack | not run after a clock tree | | open |
 | insertion, skew, crossing skew | 350 / 420 ps, 80 ps | not run on this netlist; an earlier one read 449 / 481 ps and -87.6 ps at SS | clock tree trial (runs/04) | open |
 | static IR drop | 3% per rail | not run | | open |
@@ -35,8 +35,10 @@ Figures come from the runs named; "place 3" is the placement of the netlist of c
 - first_byte_cycles is 32 in its worst case, exactly the limit.
 - At exact line rate the packet bus has no spare rate. Two workload seeds of forty in a scratch sweep read 31.95 (one missed clk_tx edge each); the bench's own seed reads 32.00.
 - 95,147 placed cells against the specification's estimate of about 48,000.
-- Five of the 30 mutants and one of the 20 control mutants survive (signoff/pending says why each changes no port).
+- Four of the 30 mutants and one of the 20 control mutants survive. None changes an output that the interface specification defines: 11 and 100 rewrite the last descriptor slot with the word it holds, 15 holds a packer clock gate open whose flops keep their own write conditions, 19 drops the reset of an end-byte field that is only read with its marker bit, and 25 moves the round-robin start after reset, where the order across sources is free.
 - The check group credit_order_after_drop has not been seen to fail on a bad input.
+- The allocator keeps its free-word bitmap and its free count apart and never compares them. Should they disagree through a logic fault, the lowest-free encoder returns word 0 and a stored chunk is overwritten without any flag.
+- Under a send-rule fault, heads are dropped for space like any other cell, since the one-word head reservation exists only in the credit accounting.
 - The clock tree trial missed insertion at SS by about 100 ps, and no SRAM is clocked 40 ps ahead of its slice registers as the plan intends; global routing has not closed.
 
 ## Tools
