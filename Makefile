@@ -17,7 +17,7 @@ REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/moreen_rob.toml
 
-.PHONY: synth floorplan pdn place cts route final clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
+.PHONY: synth floorplan pdn place cts groute route final clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
 	check-floorplan check-floorplan-fault four-state four-state-fault scan-shift scan-shift-fault
 FORCE:
 
@@ -77,7 +77,8 @@ $(eval $(call stage,place,4_place.odb,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow
 
 $(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/timing_summary.tcl flow/common.tcl flow/scan.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT)))
-$(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/5_cts.odb flow/route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
+$(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
+$(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
 $(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_route.odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # Insertion, skew and crossing-pair skew at each corner, from the final layout.
@@ -128,7 +129,7 @@ EARLY_INPUT ?= $(BUILD_DIR)/4_place.odb
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT)
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench

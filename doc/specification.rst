@@ -512,6 +512,13 @@ Outline
 
 At 53% starting utilization the core needs 18,830 / 0.53 = 35,530 um2, which is 267 x 133 um at 2:1. We take a die of about 270 x 135 um with the long edge south. The die is finalized from the first synthesis, and it grows slightly if the bank channels prove short.
 
+The frozen RTL synthesizes to 94,134 standard cells of 11,770 um2, and with the macros' 12,730 um2 the block needs 24,500 um2. At 53% starting utilization and 2:1 that gives a die of 306.2 x 154.4 um, which the floorplan uses (52.9% at the start). The cell count is about twice the estimate above because the wide data paths map to many small ASAP7 cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a2a3cc0, the last commit that changed ``rtl/``. Coverage of that RTL by the bench is 100% of lines and of branches. After the freeze an RTL change needs a reason from a timing or layout report, a review finding or a failing test, and the reason is given in the commit.
+
 Pins
 ~~~~
 
