@@ -17,7 +17,7 @@ REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/moreen_rob.toml
 
-.PHONY: synth floorplan pdn place cts groute route final clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
+.PHONY: synth floorplan pdn place cts groute route eco final clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
 	check-floorplan check-floorplan-fault four-state four-state-fault scan-shift scan-shift-fault
 FORCE:
 
@@ -78,8 +78,9 @@ $(eval $(call stage,place,4_place.odb,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow
 $(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/timing_summary.tcl flow/common.tcl flow/scan.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
-$(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
-$(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_route.odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
+$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
+$(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_eco.odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # Insertion, skew and crossing-pair skew at each corner, from the final layout.
 clock-report: $(BUILD_DIR)/6_final.odb

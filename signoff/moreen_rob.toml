@@ -16,6 +16,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# ROUTING
+# Signals stay on M1 to M7; M8 and M9 carry only the power straps.
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
