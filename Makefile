@@ -4,12 +4,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 THREADS ?= 8
+ROUTE_ITERATIONS ?= 30
 NUM_BANKS ?= 8
 BUILD_DIR := build/flow
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 NETLIST := $(BUILD_DIR)/1_synth.v
-export BUILD_DIR THREADS NUM_BANKS SDC_FUNC SDC_SHIFT NETLIST
+export BUILD_DIR THREADS NUM_BANKS SDC_FUNC SDC_SHIFT NETLIST ROUTE_ITERATIONS
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
@@ -17,7 +18,7 @@ REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/moreen_rob.toml
 
-.PHONY: synth floorplan pdn place cts groute route eco final clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
+.PHONY: synth floorplan pdn place cts groute route eco final layout-picture clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
 	check-floorplan check-floorplan-fault four-state four-state-fault scan-shift scan-shift-fault
 FORCE:
 
@@ -59,7 +60,7 @@ $(REPORTS)/synth_report.txt: $(STAMPS)/synth_report.sha256
 # stage NAME, OUTPUT, INPUTS
 define stage
 $(STAMPS)/$(1).sha256: $(3) FORCE
-	@flow/stamp.sh $$@ $(3) -- NUM_BANKS=$(NUM_BANKS) "$$$$(openroad -version)"
+	@flow/stamp.sh $$@ $(3) -- NUM_BANKS=$(NUM_BANKS) $(4) "$$$$(openroad -version)"
 
 $(BUILD_DIR)/$(2): $(STAMPS)/$(1).sha256
 	mkdir -p $(LOGS) $(REPORTS)
@@ -78,8 +79,8 @@ $(eval $(call stage,place,4_place.odb,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow
 $(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/timing_summary.tcl flow/common.tcl flow/scan.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
-$(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
-$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
+$(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_eco.odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # Insertion, skew and crossing-pair skew at each corner, from the final layout.
@@ -89,6 +90,11 @@ clock-report: $(BUILD_DIR)/6_final.odb
 		CLOCK_REPORT_SPEF=$(BUILD_DIR)/handoff/moreen_rob.spef \
 		$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log; \
 	done
+
+# The routed layout picture in runs/ is made by this target from the final GDS.
+layout-picture: $(BUILD_DIR)/6_final.odb
+	PICTURE_GDS=$(BUILD_DIR)/6_final.gds PICTURE_PNG=$(REPORTS)/6_final_layout.png \
+		$${PYTHON_EXE:-python3} scripts/layout_picture.py
 
 # The pin order is a hand-off file, so it is written again only on request.
 pin-order: $(NETLIST)

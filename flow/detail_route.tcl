@@ -14,7 +14,7 @@ proc violation_count {file} {
 # RVT-only list stops at the first LVT gap (DPL-0050).
 proc route_and_fill {drc_report} {
   set_routing_layers -signal M2-M7 -clock M5-M7
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
   set fill_cells {}
   foreach vt {R L SL} {

@@ -76,3 +76,23 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - n/a
      - 95,147 placed, 56.4%
      - 03_placement.rst
+   * - cts 5
+     - a2a3cc0
+     - clock tree
+     - +5.5 ps
+     - 0
+     - repaired at FF alone (18,707 + 862 buffers)
+     - n/a
+     - n/a
+     - 1,178 tree buffers
+     - 05_clock_tree_global_route.rst
+   * - groute 1
+     - a2a3cc0
+     - global route
+     - -8.5 ps
+     - -8.5 ps
+     - 265 endpoints, -32.4 ps (FF alone, placement parasitics)
+     - 0 after 17 rounds
+     - n/a
+     - n/a
+     - 05_clock_tree_global_route.rst
