@@ -5,12 +5,16 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 ROUTE_ITERATIONS ?= 30
+# The final stage reads the routed database (route) or the one after the hold ECO (eco).
+# The ECO's reroute of its new buffers has not yet converged in a run's time, so the
+# final stage takes the routed database unless told otherwise.
+FINAL_FROM ?= route
 NUM_BANKS ?= 8
 BUILD_DIR := build/flow
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 NETLIST := $(BUILD_DIR)/1_synth.v
-export BUILD_DIR THREADS NUM_BANKS SDC_FUNC SDC_SHIFT NETLIST ROUTE_ITERATIONS
+export BUILD_DIR THREADS NUM_BANKS SDC_FUNC SDC_SHIFT NETLIST ROUTE_ITERATIONS FINAL_FROM
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
@@ -81,7 +85,7 @@ $(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/tim
 $(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC)))
 $(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_eco.odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_$(FINAL_FROM).odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # Insertion, skew and crossing-pair skew at each corner, from the final layout.
 clock-report: $(BUILD_DIR)/6_final.odb

@@ -71,6 +71,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the router left with a violation lose their wires too, so that they are
+# routed again from their guides rather than patched where they stand.
+set route_drc $reports_dir/6_route_drc.rpt
+if {[file exists $route_drc]} {
+  set channel [open $route_drc]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set name [string map {\\ {}} $name]
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $name $net
+    }
+  }
+  close $channel
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

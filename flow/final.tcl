@@ -21,7 +21,7 @@ if {[info exists ::env(FINAL_VIEW_CORNER)]} {
 }
 
 set corners {slow fast}
-set input_db $::env(BUILD_DIR)/6_eco.odb
+set input_db $::env(BUILD_DIR)/6_$::env(FINAL_FROM).odb
 source flow/common.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1

@@ -96,3 +96,43 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - n/a
      - n/a
      - 05_clock_tree_global_route.rst
+   * - route 1
+     - a2a3cc0
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 2 after 30 iterations
+     - 1,311,308 um of wire, 1,524,007 vias
+     - 06_route_final_signoff.rst
+   * - eco 1
+     - a2a3cc0
+     - hold ECO, stopped
+     - n/a
+     - n/a
+     - FF alone -90.2 ps, 668 endpoints; 1,642 buffers placed
+     - n/a
+     - 16,023 at 90% of the first pass (stopped)
+     - n/a
+     - 06_route_final_signoff.rst
+   * - final 1
+     - a2a3cc0
+     - GDS from route 1
+     - -76.3 ps
+     - -3,183.5 ps
+     - SS -91.0 ps (76 endpoints)
+     - n/a
+     - 2
+     - 117,914 cells
+     - 06_route_final_signoff.rst
+   * - signoff 1
+     - a2a3cc0
+     - whole sign-off of final 1
+     - -76.3 ps
+     - -2,775 ps
+     - -91.0 ps SS, -90.2 ps FF
+     - n/a
+     - M8.S.1 692, M8.S.5 1, V8.S.1-2 368
+     - 117,914 cells
+     - 06_route_final_signoff.rst

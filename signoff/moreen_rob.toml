@@ -37,3 +37,76 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# STRUCTURE
+# The tx reset rule of the Interface specification (Resets) sets pkt_end_err only on the
+# first end marker after a tx reset, and the first end marker of a beat is always marker 0.
+[[allow]]
+what = "constant_output"
+names = ["pkt_end_err[1]"]
+reason = "only the first end marker after a tx reset can carry the error, and the first end marker of a beat is marker 0, so bit 1 is 0 by design"
+
+# CROSSINGS
+# Each asynchronous reset reaches only the three-stage synchronizer of its own domain
+# (Moreen-ROB specification, Resets). Shift mode only shifts the scan chains.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.g_stage[*].g_clear.u_flop", "u_core_reset.g_stage[*].g_set.u_flop"]
+modes = ["func"]
+reason = "core reset synchronizer, asserted at once and released on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.g_stage[*].g_clear.u_flop", "u_rx_reset.g_stage[*].g_set.u_flop"]
+modes = ["func"]
+reason = "rx reset synchronizer, asserted at once and released on clk_rx"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset.g_stage[*].g_clear.u_flop", "u_tx_reset.g_stage[*].g_set.u_flop"]
+modes = ["func"]
+reason = "tx reset synchronizer, asserted at once and released on clk_tx"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.g_stage[*].g_clear.u_flop", "u_ring_reset.g_stage[*].g_set.u_flop"]
+modes = ["func"]
+reason = "ring reset synchronizer, asserted at once and released on clk_ring"
+
+# The counter snapshot (clk_core to clk_ring) and the timeout value (clk_ring to clk_core)
+# cross by a four-phase request and acknowledge, each through a two-stage synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.snapshot_request", "u_registers.snapshot_ack", "u_registers.timeout_request", "u_registers.timeout_ack"]
+reason = "request and acknowledge of the two register handshakes between clk_core and clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.snapshot"]
+to = ["u_registers.copy"]
+reason = "the snapshot is held from its load until the acknowledge returns, and copy loads only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.timeout_transfer"]
+to = ["u_registers.cfg_timeout"]
+reason = "timeout_transfer is held while the request is up, and cfg_timeout loads only on the synchronized request"
+
+# ring_node_id is a static strap (Interface specification, Ports), read by the ring node's
+# address match.
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "ring_node_id is static: it is strapped by the chip and does not change while the block is out of reset"
+
+# scan_out is read only in shift mode. In func its bit of the last ring-domain chain flop
+# is not sampled by anything.
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.message[63]"]
+to = ["scan_out"]
+reason = "scan_out is sampled by the tester only in shift mode, on clk_scan; in func it is not read"

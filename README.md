@@ -2,44 +2,80 @@
 
 Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes cells of 64 to 256 bytes from the fabric PCS on a 512-bit bus at clk_rx, stores them in eight 2 KB SRAM banks at clk_core (1.0625 GHz), restores sequence order for each of eight sources, and packs them byte-aligned onto a 1,024-bit valid/ready packet bus at clk_tx. clk_rx and clk_tx are divided by 2 and 4 from clk_core on the block, and the paths between the three clocks are timed as synchronous paths. It is one flat level, `moreen_rob`, in ASAP7 with nine SRAM macros.
 
-![Placed layout](runs/place_layout.png)
+![Routed layout](runs/route_layout.png)
 
-The picture is the placed database of the run in runs/03_placement.rst (flops coloured by clock root, the eight banks in a U along the north, the descriptor RAM below the middle pair).
+The picture is the routed layout of the run in runs/06_route_final_signoff.rst (signal metals M1 to M7 of the final GDS; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The current netlist has been taken through placement, where it meets setup at SS on ideal clocks. The clock tree and global route were tried once on an earlier netlist (runs/04_clock_tree_route_trial.rst): insertion missed its target at SS and global routing overflowed, so there is no routed database, GDS, extraction or whole `signoff run` yet. Every open item stands in `signoff/pending`. The placement and synthesis figures come from the netlist of commit a2a3cc0; the RTL, constraints and synthesis set-up have not changed since. The bench figures come from the bench at the commit that carries this README.
+**Status: not signed off.** The netlist of commit a2a3cc0, on which the RTL is frozen, has been placed, given its clock tree, routed and streamed to GDS, and one whole `signoff run` has judged it in both modes at SS, TT and FF (signoff 1, verdict SIGNOFF FAIL). Setup misses by 76 ps at SS and hold by 91 ps, no repair ran after routing, the power grid's M8 straps break spacing, two router violations remain, and the gate-level runs fail from random and all-ones starts. Every miss stands in `signoff/pending` with its figure, and runs/06_route_final_signoff.rst gives the tool's lines and the diagnosis of each.
+
+## RTL freeze
+
+The RTL is frozen at commit a2a3cc0, the last commit that changed `rtl/`. It synthesizes to 94,134 standard cells of 11,770 um2; with the macros' 12,730 um2 the block needs 24,500 um2, and 53% starting utilization at 2:1 gives a die of 306.2 x 154.4 um (Moreen-ROB specification, Outline; place 3). After the freeze an RTL change needs a reason from a timing or layout report, a review finding or a failing test, given in its commit. The first sign-off run gives two such reasons that are not yet acted on: `scan_out` must be 0 in functional mode, and the gate-level power-up runs (both under Known weaknesses).
 
 ## Targets and results
 
-Figures come from the runs named; "place 3" is the placement of the netlist of commit a2a3cc0 (runs/03_placement.rst) and "bench" the sign-off bench run at the commit that carries this README. Timing at placement uses ideal clocks at SS with 5% derates and the specification's uncertainties; no clock tree has been built.
+Figures come from the runs named in runs/README.rst: "place 3" is the placement of the frozen netlist, "cts 5" and "groute 1" its clock tree and global route, "signoff 1" the whole `signoff run` on the routed layout (final 1, from route 1 with no ECO), "own 1" the project's own checks of `make signoff` on the same layout (its steps run with `SIGNOFF_STEPS` leaving out `signoff-run`, since signoff 1 was started by hand with `--record`), and "bench" the sign-off bench run at the commit that carries this README.
 
 | target (specification) | limit | measured | run | status |
 |---|---|---|---|---|
-| clk_core period | 941 ps | WNS +16.3 ps, TNS 0 (SS, ideal clocks) | place 3 | met at placement |
-| clk_rx, clk_tx | 1,882 ps, 3,764 ps | WNS +684.9 ps, +65.0 ps | place 3 | met at placement |
+| clk_core period, setup | 941 ps, no negative slack | WNS -76.3 ps at SS, 150 endpoints; +208.7 ps at FF | signoff 1 | missed |
+| hold, both modes | no negative slack | -91.0 ps at SS, -90.2 ps at FF (668 endpoints in func, 1,210 in shift) | signoff 1 | missed |
+| output hold, shift | no negative slack | -8.7 ps at FF, 21 ports | signoff 1 | missed |
 | packet_bytes_per_cycle | at least 32 | 32.00 (workload), 32.00 at 64, 80, 128, 192 and 256 bytes | bench | met |
 | first_byte_cycles | at most 32 | 32 (rows 1 to 3, worst phase) | bench | met, no margin |
 | fabric bytes per core cycle, arbitrary lengths | no credit wait | 30.54, no wait | bench | met |
-| SLVT share | at most 28% | 3.9% | place 3 | met |
-| outline, starting utilization | about 2:1, 53% | 306.2 x 154.4 um, 52.9% | place 3 | met |
-| placed cells | about 48,000 | 95,147 | place 3 | missed (signoff/pending) |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | bench | met |
-| setup and hold at SS and FF, both modes | no negative slack | not run after a clock tree | | open |
-| insertion, skew, crossing skew | 350 / 420 ps, 80 ps | not run on this netlist; an earlier one read 449 / 481 ps and -87.6 ps at SS | clock tree trial (runs/04) | open |
-| static IR drop | 3% per rail | not run | | open |
-| routing layers | signals M1 to M7, power M8 and M9 | settings held by the floorplan check | place 3 | met in settings; not routed |
-| DRC, LVS, antennas | clean | not run | | open |
+| coverage | 90% of lines and branches | 100% and 100% | bench | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff 1 | met |
+| gate-level runs | every run passes | 0 of 24: fail from random and all-ones starts | signoff 1 | missed |
+| clock insertion from clk_core | 350 ps clk_core, 420 ps clk_rx and clk_tx | SS: 483.7, 385.5, 448.1 ps max; FF: 327.0, 220.2, 262.2 ps | own 1 | missed at SS |
+| skew within a domain | 80 ps | clk_core 170.3 ps at SS, 140.7 at FF; clk_rx 17.2, clk_tx 31.4 at SS | own 1 | missed on clk_core |
+| crossing skew, clk_core with clk_rx and clk_tx | 80 ps | rx to core 112.4 ps, core to tx 102.1 ps at SS | own 1 | missed |
+| clock pin slew | 60 ps at TT | 69.1 ps, 30 of 16,181 pins over | signoff 1 | missed |
+| data slew | Liberty's 320 ps | 845 pins over at SS, worst 494 ps | signoff 1 | missed |
+| SLVT share | at most 28% | 4.6% of 117,914 cells | own 1 | met |
+| outline, starting utilization | about 2:1, 53% | 306.2 x 154.4 um, 52.9% | own 1 | met |
+| placed cells | about 48,000 | 117,914 in the final layout (94,134 synthesized) | own 1 | missed (signoff/pending) |
+| static IR drop | 3% per rail | not measured: the workload fails on the final netlist | signoff 1 | open |
+| routing layers | signals M1 to M7, power M8 and M9 | as set; 2 router spacing violations at SRAM edges | route 1, signoff 1 | missed (2 violations) |
+| DRC | clean | M8.S.1 692, M8.S.5 1, V8.S.1-2 368 markers in the power grid (100 of 496 windows) | signoff 1 | missed |
+| LVS, antennas | clean | LVS 7 of 7 (metal traced to pins; the kit has no device deck); no antenna rules in the kit | signoff 1 | met |
+| scan chains | 32, one domain each, within 10% | 32 chains of 297 to 533 flops, the longest 5.5% over an even share of 16,170 (the clk_ring domain's 297 flops make one short chain); each shifted through on the routed netlist | own 1 | met for the longest chain; the ring chain is short |
+
+## Checks of our own
+
+`signoff` does not trace scan chains, report clock insertion per domain, count threshold voltages or judge the outline, so these scripts do. Each is run by `make signoff` on the final database, beside a copy of its input damaged on purpose, on which it must fail.
+
+| check | make target | what it judges | planted fault (must fail) |
+|---|---|---|---|
+| four-state reset | `four-state` | Icarus, four-state: no control output is X or Z after reset | `four-state-fault`: a patch that leaves the reset off `pkt_end` |
+| scan shift | `scan-shift` | a pattern shifted through all 32 chains of the netlist written from the database; every bit comes out in order | `scan-shift-fault`: two flops of chain 3 swapped |
+| clock report | `clock-report-file` | insertion from the clk_core port per clock (350 ps clk_core, 420 ps clk_rx and clk_tx), skew within each domain and at every clk_core to clk_rx and clk_core to clk_tx register pair (80 ps), at SS and FF in func; the hand-off file `build/flow/reports/clock_report.txt` | none planted: it fails on a missed target, as it did on the routed layout's five misses at SS and two at FF (own 1) |
+| SLVT share | `check-vt` | SLVT at most 28% of standard cells (tap, fill and decap cells and macros left out) | `check-vt-fault`: three in ten RVT and LVT cells moved to SLVT |
+| outline and utilization | `check-outline` | aspect 2:1 within 5%, starting utilization 53% within 3 points, cells at most 1.5 times the locked planned size | `check-outline-fault`: die and core half as tall again |
+| floorplan and scan chains | `check-floorplan` | utilization at the floorplan and after placement, bank and SRAM places and orientations, keep-outs, pin edges, each of the 32 chains traced from scan_in to scan_out within one clock domain and within 10% of an even share, routing layer settings | `check-floorplan-fault`: one bank moved, one turned |
+
+Not made, with the reason:
+- A clock slew script: the SDC sets no slew limit on clock paths (no `set_max_transition`), so there is nothing of our own to hold each clock-tree pin to. The clock-pin slew is judged by `signoff`'s clocks check.
+- A flat-timing script: the design is one flat level, so `signoff`'s timing is already flat.
 
 ## Known weaknesses
 
-- The allocation reserve that the protocol model proves (44 words a bank) leaves a chunk pool of 96, so at most 161 of the 512 bank words are ever credited, and reordering behind a missing head quickly leaves other sources with only their head reserves. The smallest safe reserve lies between about 26 and 44 (doc/protocol_model.rst).
+- The allocation reserve that the protocol model proves (44 words a bank) leaves a chunk pool of 96, so at most 161 of the 512 bank words are ever credited, and reordering behind a missing head quickly leaves other sources with only their head reserves. The smallest safe reserve lies between about 26 and 44 (Protocol model, Allocation reserve).
 - first_byte_cycles is 32 in its worst case, exactly the limit.
 - At exact line rate the packet bus has no spare rate. Two workload seeds of forty in a scratch sweep read 31.95 (one missed clk_tx edge each); the bench's own seed reads 32.00.
-- 95,147 placed cells against the specification's estimate of about 48,000.
+- 117,914 cells in the final layout (95,147 at placement, 94,134 synthesized) against the specification's estimate of about 48,000. The 1,178 tree buffers and about 19,600 hold buffers after the tree make most of the growth.
 - Four of the 30 mutants and one of the 20 control mutants survive. None changes an output that the interface specification defines: 11 and 100 rewrite the last descriptor slot with the word it holds, 15 holds a packer clock gate open whose flops keep their own write conditions, 19 drops the reset of an end-byte field that is only read with its marker bit, and 25 moves the round-robin start after reset, where the order across sources is free.
 - The check group credit_order_after_drop has not been seen to fail on a bad input.
 - The allocator keeps its free-word bitmap and its free count apart and never compares them. Should they disagree through a logic fault, the lowest-free encoder returns word 0 and a stored chunk is overwritten without any flag.
 - Under a send-rule fault, heads are dropped for space like any other cell, since the one-word head reservation exists only in the credit accounting.
-- The clock tree trial missed insertion at SS by about 100 ps, and no SRAM is clocked 40 ps ahead of its slice registers as the plan intends; global routing has not closed.
+- The clock tree misses the plan: clk_core leaves reach 483.7 ps at SS (limit 350) with 170.3 ps of skew, because the tree builder balances the gated branches against the free registers with delay buffers, and bank 4's write data registers behind its write gate arrive about 90 ps after its SRAM. The crossing skews (112.4 ps rx to core, 102.1 ps core to tx) miss 80 ps. The SRAMs lead their slice registers by 0.1 to 90.1 ps at SS against the planned 40 ps (bank 4 by 90.1 ps because its slice is late, bank 2 by 0.1 ps).
+- Hold after the tree needed about 18,700 buffers in func, and after routing 1,642 more; rerouting that many nets as an ECO did not converge in a run's time (16,023 violations in the router's first pass), so the signed layout has no post-route repair at all. Hold must be repaired with a margin before detailed routing.
+- The scan stitching drives `scan_out` from each chain's last flop, so in functional mode `scan_out` is not 0 as the Interface specification (Ports) requires. The gate-level workload fails on that, so no power or IR figure exists yet. The chain ends need a gate with `test_mode`.
+- Every gate-level run fails from two of the three random starts and from all ones with "crd_valid high while crd_init is high" at core cycle 21 of power-up, on the synthesized netlist too; from zeros, and in the RTL, they pass. Read from the bench and the RTL, not yet confirmed by a trace: the bench samples the credit outputs just before the first clk_rx edge after `div_rst_n` rises, while the block's own clk_rx, held by the divider until then, has not yet clocked the rx reset into the credit registers, which are reset synchronously; so that first sample is their start value. Either the credit outputs need a reset that acts without clk_rx, or the Interface specification must leave them undefined until the first clk_rx edge and the bench must wait for it.
+- The power grid's M8 straps break M8 spacing (M8.S.1, 692 markers) and their V8 arrays break via spacing (V8.S.1-2, 368) in the 100 of 496 windows that the deck checked.
+- clk_core and clk_scan reach the clock muxes with no input buffer, and the two divider flops hang on the clk_core port net with no tree, both against the sign-off's clock rules.
+- Two M4 spacing violations at the SRAM edges of banks 0 and 7 stayed through 22 router iterations.
+- The routed picture's SRAMs are empty outlines: the kit has no layout for them.
 
 ## Tools
 
@@ -51,12 +87,15 @@ The project needs the installed `signoff` command, which is its sign-off (see `s
 |---|---|
 | `bash .ci/run` | the test command: runs each part of `make ci` and prints `ci: N passed, N failed` |
 | `make ci` | `make bench`, the four-state check and its planted fault, `make flow-ci`, `make early`, the scan shift check and its planted fault |
-| `make bench` | `signoff run signoff/moreen_rob.toml --only lock,design,bench,mutants` |
+| `make bench` | `signoff run signoff/moreen_rob.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `pdn`, `place` | the flow stages; each writes `build/flow/N_stage.odb` and reruns only when its inputs' content changes |
 | `make flow-ci` | synthesis and placement, then the floorplan check (`scripts/check_floorplan.tcl`) and the same check on a damaged copy, which must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make four-state`, `make scan-shift` | the Icarus reset check with every control output known after reset, and a pattern through all 32 scan chains of the placed netlist |
-| `make cts`, `route`, `final`, `clock-report` | the later stages and our own clock report; tried once, not yet passing (runs/04_clock_tree_route_trial.rst) |
+| `make cts`, `groute`, `route`, `eco`, `final` | the later stages: clock tree with timing repair, global route with repair, detailed route (`ROUTE_ITERATIONS`, default 30), the hold ECO on the routed database, and the final database, GDS, SPEF and Liberty views in `build/flow/handoff/`; `final` reads the routed database unless `FINAL_FROM=eco` |
+| `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` in full (passes only on SIGNOFF PASS), then each check of our own below; a table of every step is written to `build/signoff/steps/summary.txt` |
+| `make clock-report-file` | the hand-off clock report, `build/flow/reports/clock_report.txt` |
+| `make layout-picture` | the routed layout picture from the final GDS, copied by hand to `runs/route_layout.png` |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 
 `build/` is a link to a folder outside the checkout on the development machine, and a plain folder elsewhere.
@@ -70,9 +109,9 @@ The project needs the installed `signoff` command, which is its sign-off (see `s
 | tb/ | the self-checking testbench and its reference model |
 | model/ | the Murphi protocol models |
 | constraints/ | SDC for `func` and `shift`, and the pin-order file |
-| flow/ | synthesis set-up and the floorplan, power grid, scan and placement stages |
-| scripts/ | the floorplan check |
-| tests/ | the project's own check inputs |
+| flow/ | synthesis set-up and the floorplan, power grid, scan, placement, clock tree, routing, ECO and final stages |
+| scripts/ | the project's own checks (floorplan, threshold voltage share, outline, clock report) and the layout picture |
+| tests/ | the four-state and scan shift simulations, and the damaged inputs on which each own check must fail |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface specification, protocol model, design review, integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
