@@ -28,7 +28,7 @@ The two that stayed from the eighth iteration on are the same spacing rule at th
      srcs: inst:g_bank\[0\].u_bank.u_sram.u_ram net:g_bank\[1\].u_bank.macro_data\[0\]
      bbox = (34.2940, 106.5600) - (34.3300, 106.6080) on Layer M4
 
-Diagnosis: in each bank column the two SRAMs stand with a narrow channel between them, and the wire to ``macro_data[0]`` of the lower bank's SRAM, the pin nearest that channel, runs on M4 within spacing of the upper SRAM's M4 obstruction. The router found no other access in 22 further iterations. Fix in the ECO stage: the nets named in the router's report lose their wires and are routed again from their guides (``flow/eco.tcl``).
+Diagnosis: in each bank column the two SRAMs stand with a narrow channel between them, and the wire to ``macro_data[0]`` of the lower bank's SRAM, the pin nearest that channel, runs on M4 within spacing of the upper SRAM's M4 obstruction. The router found no other access in 22 further iterations. Fix written into the ECO stage: the nets named in the router's report lose their wires and are routed again from their guides (``flow/eco.tcl``). The ECO run below was stopped before its router finished, so whether this clears the two is not known.
 
 Hold ECO
 --------
