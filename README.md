@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the routed layout of the run in runs/06_route_final_signoff.rst (signal metals M1 to M7 of the final GDS; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The netlist of commit a2a3cc0, on which the RTL is frozen, has been placed, given its clock tree, routed and streamed to GDS, and one whole `signoff run` has judged it in both modes at SS, TT and FF (signoff 1, verdict SIGNOFF FAIL). Setup misses by 76 ps at SS and hold by 91 ps, no repair ran after routing, the power grid's M8 straps break spacing, two router violations remain, and the gate-level runs fail from random and all-ones starts. Every miss stands in `signoff/pending` with its figure, and runs/06_route_final_signoff.rst gives the tool's lines and the diagnosis of each.
+**Status: not signed off.** The netlist of commit a2a3cc0, on which the RTL is frozen, has been placed, given its clock tree, routed and streamed to GDS, and one whole `signoff run` has judged it in both modes at SS, TT and FF (signoff 1, verdict SIGNOFF FAIL). Setup misses by 76 ps at SS and hold by 91 ps, no repair ran after routing, the power grid's M8 straps break spacing, two router violations remain, and the gate-level runs fail from a random and the all-ones start. Every miss stands in `signoff/pending` with its figure, and runs/06_route_final_signoff.rst gives the tool's lines and the diagnosis of each.
 
 ## RTL freeze
 
@@ -26,7 +26,7 @@ Figures come from the runs named in runs/README.rst: "place 3" is the placement 
 | fabric bytes per core cycle, arbitrary lengths | no credit wait | 30.54, no wait | bench | met |
 | coverage | 90% of lines and branches | 100% and 100% | bench | met |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff 1 | met |
-| gate-level runs | every run passes | 0 of 24: fail from random and all-ones starts | signoff 1 | missed |
+| gate-level runs | every run passes | 0 of 24: fail from a random and the all-ones start | signoff 1 | missed |
 | clock insertion from clk_core | 350 ps clk_core, 420 ps clk_rx and clk_tx | SS: 483.7, 385.5, 448.1 ps max; FF: 327.0, 220.2, 262.2 ps | own 1 | missed at SS |
 | skew within a domain | 80 ps | clk_core 170.3 ps at SS, 140.7 at FF; clk_rx 17.2, clk_tx 31.4 at SS | own 1 | missed on clk_core |
 | crossing skew, clk_core with clk_rx and clk_tx | 80 ps | rx to core 112.4 ps, core to tx 102.1 ps at SS | own 1 | missed |
@@ -71,7 +71,7 @@ Not made, with the reason:
 - The clock tree misses the plan: clk_core leaves reach 483.7 ps at SS (limit 350) with 170.3 ps of skew, because the tree builder balances the gated branches against the free registers with delay buffers, and bank 4's write data registers behind its write gate arrive about 90 ps after its SRAM. The crossing skews (112.4 ps rx to core, 102.1 ps core to tx) miss 80 ps. The SRAMs lead their slice registers by 0.1 to 90.1 ps at SS against the planned 40 ps (bank 4 by 90.1 ps because its slice is late, bank 2 by 0.1 ps).
 - Hold after the tree needed about 18,700 buffers in func, and after routing 1,642 more; rerouting that many nets as an ECO did not converge in a run's time (16,023 violations in the router's first pass), so the signed layout has no post-route repair at all. Hold must be repaired with a margin before detailed routing.
 - The scan stitching drives `scan_out` from each chain's last flop, so in functional mode `scan_out` is not 0 as the Interface specification (Ports) requires. The gate-level workload fails on that, so no power or IR figure exists yet. The chain ends need a gate with `test_mode`.
-- Every gate-level run fails from two of the three random starts and from all ones with "crd_valid high while crd_init is high" at core cycle 21 of power-up, on the synthesized netlist too; from zeros, and in the RTL, they pass. Read from the bench and the RTL, not yet confirmed by a trace: the bench samples the credit outputs just before the first clk_rx edge after `div_rst_n` rises, while the block's own clk_rx, held by the divider until then, has not yet clocked the rx reset into the credit registers, which are reset synchronously; so that first sample is their start value. Either the credit outputs need a reset that acts without clk_rx, or the Interface specification must leave them undefined until the first clk_rx edge and the bench must wait for it.
+- Every gate-level run fails from one of the three random starts and from all ones with "crd_valid high while crd_init is high" at core cycle 21 of power-up, on the synthesized netlist too. The RTL bench fails the same way from random starts (Verilator's +verilator+rand+reset+2: seeds 7 and 11 of 1 to 11, by hand outside the sign-off run), so the cause is in the RTL or the bench, not the netlist: the bench samples the credit outputs just before the first clk_rx edge after `div_rst_n` rises, while the block's own clk_rx, held by the divider until then, has not yet clocked the rx reset into the credit registers, which are reset synchronously; so that first sample is their start value. Either the credit outputs need a reset that acts without clk_rx, or the Interface specification must leave them undefined until the first clk_rx edge and the bench must wait for it.
 - The power grid's M8 straps break M8 spacing (M8.S.1, 692 markers) and their V8 arrays break via spacing (V8.S.1-2, 368) in the 100 of 496 windows that the deck checked.
 - clk_core and clk_scan reach the clock muxes with no input buffer, and the two divider flops hang on the clk_core port net with no tree, both against the sign-off's clock rules.
 - Two M4 spacing violations at the SRAM edges of banks 0 and 7 stayed through 22 router iterations.
