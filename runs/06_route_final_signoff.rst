@@ -97,8 +97,16 @@ Whole sign-off run
    FAIL  gatesim      0 of 24 items passed: fails from seed2, ones: BENCH FAIL, after: ERROR 20.211 ns core cycle 21: crd_valid high while crd_init is high
    FAIL  drc          fail rule/M8.S.1: 692 of 'Min. spacing between two M8' ...; fail rule/M8.S.5: 1; fail rule/V8.S.1-2: 368 of 'Min. spacing between V8 : 57.nm'
                       note: the deck ran on 100 of the die's 496 windows
+   FAIL  routing      fail rules/Metal_Spacing/M4: 2 in routing/violations.txt: g_bank[1].u_bank.macro_data[0] and inst:g_bank[0].u_bank.u_sram.u_ram at 34.312 106.584 um,
+                      g_bank[6].u_bank.macro_data[0] and inst:g_bank[7].u_bank.u_sram.u_ram at 271.922 106.584 um
    FAIL  clocks       fail tree/func: clk_core: drives 2 registers with no tree between
                       fail slew/func/TT: 69.07 ps (at most 60), g_bank[2].u_bank.read_data[253]$_DFF_P_/CLK; 30 of 16181 pins over   (the same in shift)
+
+   PASS  goals        2 of 2 items passed
+   N/A   levels (no hardened block), faults (no [[fault]] listed), record (23 figures written to runs/signoff.csv, not compared)
+   SIGNOFF FAIL moreen_rob (not signed off): 18 passed; failed: gatesim, structure, crossings, routing, power, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 46 minutes at ``-j 8``; the routing check alone took 2,748 s, most of it in the tile-by-tile rule check.
 
 Diagnosis and what follows from each:
 
@@ -106,5 +114,51 @@ Diagnosis and what follows from each:
 - power, ir: the final netlist's workload stops on "scan_out not 0 in functional mode". The scan stitching drives ``scan_out`` from the chains' last flops, while the Interface specification (Ports) makes it 0 in functional mode: the chain ends need a gate with ``test_mode``. This is a layout change, left open.
 - gatesim: see the README's weaknesses; from zeros and in the RTL the runs pass.
 - slack and electrical: nothing was repaired after routing. The slew misses are on pins with long routed wires (the worst, 494 ps, on two B2 pins of the same shape); the ECO stage repairs hold only.
-- drc: the power grid's M8 straps and their V8 arrays; the grid's M8 strap spacing and its add_pdn_connect cut pitch need widening.
+- drc: every marker is on M8 or V8, in the power grid. The markers sit in pairs 40 nm apart, as the landing pads of the M2 to M9 via stacks and of the M8 to M9 arrays would (both at a cut pitch of 114 nm); which of the two breaks the rule has not been found yet.
 - clocks: the divider flops on the clk_core port net with no buffer, as the plan draws them, and 30 leaf pins at 69 ps of slew at TT.
+
+Own checks
+----------
+
+``make signoff``'s steps on the same layout (own 1), run with ``SIGNOFF_STEPS`` leaving out ``signoff-run``, since signoff 1 had been started by hand with ``--record``. build/signoff/steps/summary.txt:
+
+.. code-block:: text
+
+   step                   result result lines
+   four-state             PASS   FOUR-STATE PASS
+   four-state-fault       PASS   the check failed on its damaged input, as it must
+   scan-shift             PASS   SCAN PASS 32 chains, 597 shift cycles
+   scan-shift-fault       PASS   the check failed on its damaged input, as it must
+   clock-report-file      FAIL   5 targets missed; 2 targets missed
+   check-vt               PASS   VT PASS SLVT 4.6 % of 117914 cells (at most 28 %)
+   check-vt-fault         PASS   the check failed on its damaged input, as it must (second run, see below)
+   check-outline          PASS   OUTLINE PASS
+   check-outline-fault    PASS   the check failed on its damaged input, as it must
+   check-floorplan        PASS   floorplan check: all items passed
+   check-floorplan-fault  PASS   the check failed on its damaged input, as it must
+
+check-vt-fault failed at first because its damage script stopped on the clock muxes (``[ERROR ODB-0368] Attempt to change master of dont_touch instance u_clocks.u_core_mux.u_mux``), which the placed database had not marked. The script now passes over dont_touch cells; run again alone, it swapped 33,755 of 112,516 RVT and LVT cells and the check failed on the copy as it must (``VT FAIL SLVT is 33.2 % of cells, over 28 %``).
+
+The clock report (build/flow/reports/clock_report.txt, func, extracted):
+
+.. code-block:: text
+
+   slow corner   registers  minimum     mean  maximum     skew
+   clk_core          12792    313.5    380.2    483.7    170.3
+   clk_ring            300    142.9    148.1    157.5     14.6
+   clk_rx             2017    368.2    377.0    385.5     17.2
+   clk_tx             1070    416.7    432.3    448.1     31.4
+   FAIL clk_core insertion 483.7 ps, limit 350.0 ps
+   FAIL clk_core skew 170.3 ps, limit 80.0 ps
+   FAIL clk_tx insertion 448.1 ps, limit 420.0 ps
+   FAIL clk_rx to clk_core crossing skew 112.4 ps, limit 80.0 ps
+   FAIL clk_core to clk_tx crossing skew 102.1 ps, limit 80.0 ps
+
+   fast corner   registers  minimum     mean  maximum     skew
+   clk_core          12792    186.3    243.4    327.0    140.7
+   clk_rx             2017    205.2    213.1    220.2     15.0
+   clk_tx             1070    228.8    244.0    262.2     33.4
+   FAIL clk_core skew 140.7 ps, limit 80.0 ps
+   FAIL clk_rx to clk_core crossing skew 120.2 ps, limit 80.0 ps
+
+The latest clk_core leaves are bank 4's write data registers behind its write clock gate (slice mean 432.5 ps against its SRAM's 342.3 ps at SS), and they also set the worst rx to core crossing pairs (``u_receive.lane_data[22]`` to ``g_bank[4].u_bank.write_data[22]``, -112.4 ps). The same registers carry the worst hold misses above.

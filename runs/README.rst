@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage; figures at SS unless stated. Records of the runs that decided something are beside this file.
+One row a run that reached a stage; figures at SS unless stated. Records of the runs that decided something are beside this file. ``signoff.csv`` is generated: ``signoff run signoff/moreen_rob.toml --record`` wrote it in signoff 1, and later runs' record check compares with it.
 
 .. list-table::
    :header-rows: 1
@@ -135,4 +135,14 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - n/a
      - M8.S.1 692, M8.S.5 1, V8.S.1-2 368
      - 117,914 cells
+     - 06_route_final_signoff.rst
+   * - own 1
+     - a2a3cc0
+     - own checks of final 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - SLVT 4.6% of 117,914
      - 06_route_final_signoff.rst

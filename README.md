@@ -29,7 +29,7 @@ Figures come from the runs named in runs/README.rst: "place 3" is the placement 
 | gate-level runs | every run passes | 0 of 24: fail from a random and the all-ones start | signoff 1 | missed |
 | clock insertion from clk_core | 350 ps clk_core, 420 ps clk_rx and clk_tx | SS: 483.7, 385.5, 448.1 ps max; FF: 327.0, 220.2, 262.2 ps | own 1 | missed at SS |
 | skew within a domain | 80 ps | clk_core 170.3 ps at SS, 140.7 at FF; clk_rx 17.2, clk_tx 31.4 at SS | own 1 | missed on clk_core |
-| crossing skew, clk_core with clk_rx and clk_tx | 80 ps | rx to core 112.4 ps, core to tx 102.1 ps at SS | own 1 | missed |
+| crossing skew, clk_core with clk_rx and clk_tx | 80 ps | rx to core 112.4 ps, core to tx 102.1 ps at SS; rx to core 120.2 ps at FF | own 1 | missed |
 | clock pin slew | 60 ps at TT | 69.1 ps, 30 of 16,181 pins over | signoff 1 | missed |
 | data slew | Liberty's 320 ps | 845 pins over at SS, worst 494 ps | signoff 1 | missed |
 | SLVT share | at most 28% | 4.6% of 117,914 cells | own 1 | met |
