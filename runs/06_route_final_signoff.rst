@@ -114,7 +114,7 @@ Diagnosis and what follows from each:
 - power, ir: the final netlist's workload stops on "scan_out not 0 in functional mode". The scan stitching drives ``scan_out`` from the chains' last flops, while the Interface specification (Ports) makes it 0 in functional mode: the chain ends need a gate with ``test_mode``. This is a layout change, left open.
 - gatesim: see the README's weaknesses; from zeros and in the RTL the runs pass.
 - slack and electrical: nothing was repaired after routing. The slew misses are on pins with long routed wires (the worst, 494 ps, on two B2 pins of the same shape); the ECO stage repairs hold only.
-- drc: every marker is on M8 or V8, in the power grid. The markers sit in pairs 40 nm apart, as the landing pads of the M2 to M9 via stacks and of the M8 to M9 arrays would (both at a cut pitch of 114 nm); which of the two breaks the rule has not been found yet.
+- drc: every marker is on M8 or V8, in the power grid. The M8.S.1 markers (drc/violations.txt) are pairs of 188 nm edges 35 nm apart, e.g. ``M8.S.1 153.186 62.66 153.374 62.66`` and ``153.186 62.695 153.374 62.695``, repeating every 4.32 um in x, the pitch of the M9 stripes: M8 landing shapes of the via stacks under the M9 stripes stand too close, rather than the M8 straps themselves. Which connection places them (M2 to M9 or M8 to M9, both at a cut pitch of 114 nm) has not been read yet.
 - clocks: the divider flops on the clk_core port net with no buffer, as the plan draws them, and 30 leaf pins at 69 ps of slew at TT.
 
 Own checks
