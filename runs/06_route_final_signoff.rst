@@ -162,3 +162,17 @@ The clock report (build/flow/reports/clock_report.txt, func, extracted):
    FAIL clk_rx to clk_core crossing skew 120.2 ps, limit 80.0 ps
 
 The latest clk_core leaves are bank 4's write data registers behind its write clock gate (slice mean 432.5 ps against its SRAM's 342.3 ps at SS), and they also set the worst rx to core crossing pairs (``u_receive.lane_data[22]`` to ``g_bank[4].u_bank.write_data[22]``, -112.4 ps). The same registers carry the worst hold misses above.
+
+Second whole run, with the pending list
+---------------------------------------
+
+``signoff run signoff/moreen_rob.toml -j 8 --out build/signoff/moreen_rob_2`` (signoff 2), on the same layout, after the ``[[allow]]`` and ``[[crossing]]`` entries and the pending rows were added:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    11 of 11 items passed      (static/ring_node_id and other/u_ring_node.message[63] printed as not verified)
+   PASS  record       25 of 25 items passed
+   SIGNOFF OPEN moreen_rob (not signed off): 21 passed; open: gatesim, routing, power, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check that fails is on the pending list; nothing is signed off.

@@ -146,3 +146,13 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - n/a
      - SLVT 4.6% of 117,914
      - 06_route_final_signoff.rst
+   * - signoff 2
+     - a2a3cc0
+     - whole sign-off of final 1, with the pending list
+     - -76.3 ps
+     - -2,775 ps
+     - -91.0 ps SS, -90.2 ps FF
+     - n/a
+     - as signoff 1
+     - 117,914 cells
+     - 06_route_final_signoff.rst

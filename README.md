@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the routed layout of the run in runs/06_route_final_signoff.rst (signal metals M1 to M7 of the final GDS; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The netlist of commit a2a3cc0, on which the RTL is frozen, has been placed, given its clock tree, routed and streamed to GDS, and one whole `signoff run` has judged it in both modes at SS, TT and FF (signoff 1, verdict SIGNOFF FAIL). Setup misses by 76 ps at SS and hold by 91 ps, no repair ran after routing, the power grid's M8 straps break spacing, two router violations remain, and the gate-level runs fail from a random and the all-ones start. Every miss stands in `signoff/pending` with its figure, and runs/06_route_final_signoff.rst gives the tool's lines and the diagnosis of each.
+**Status: not signed off.** The netlist of commit a2a3cc0, on which the RTL is frozen, has been placed, given its clock tree, routed and streamed to GDS, and one whole `signoff run` has judged it in both modes at SS, TT and FF (signoff 1, verdict SIGNOFF FAIL); with the crossing and constant-output entries and the pending list added, a second run on the same layout reads SIGNOFF OPEN, 21 checks passed (signoff 2). Setup misses by 76 ps at SS and hold by 91 ps, no repair ran after routing, the power grid's M8 straps break spacing, two router violations remain, and the gate-level runs fail from a random and the all-ones start. Every miss stands in `signoff/pending` with its figure, and runs/06_route_final_signoff.rst gives the tool's lines and the diagnosis of each.
 
 ## RTL freeze
 
