@@ -18,15 +18,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 # full strap of each.
 add_pdn_stripe -grid core -layer M9 -width 0.400 -spacing 1.760 -pitch 4.320 -offset 1.000
 
-# Stacks of single cuts block two M3 tracks and two or three M5 and M7 tracks each, about
-# half of what two columns of cuts took.
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -cut_pitch 0.114
+# Stacks of two cuts a layer. Single cuts block fewer tracks on paper, but pdngen then
+# lands them on short stubs (84 x 24 nm on M4, 54 x 54 nm on M6, 32 x 70 nm on M7, a bare
+# cut enclosure on M5), and after two router iterations such a grid left 8,869 M5
+# end-of-line and 6,965 M6 spacing violations (route 3), where stacks of two cuts, on
+# 138 x 54 nm pads on M5 and 168 x 54 nm on M6, left 174 and 324 (route 1).
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAM supply stripes run east to west on M4 and are reached by stacks from M9.
 define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeregfile_128x64} \
   -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1 -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 
 pdngen
 
