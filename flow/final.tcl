@@ -34,8 +34,8 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 file copy -force $build_dir/6_final.v $handoff_dir/moreen_rob.v
-file copy -force $::env(SDC_FUNC) $handoff_dir/moreen_rob_func.sdc
-file copy -force $::env(SDC_SHIFT) $handoff_dir/moreen_rob_shift.sdc
+file copy -force $::env(SDC_FUNC) $handoff_dir/moreen_rob_func_signoff.sdc
+file copy -force $::env(SDC_SHIFT) $handoff_dir/moreen_rob_shift_signoff.sdc
 
 # PARASITICS
 # The kit has a single extraction rule set, so one SPEF serves the slow and the fast corner.

@@ -20,7 +20,7 @@ KLAYOUT_PYTHON := $${PYTHON_EXE:-python3}
 STA := sta -no_init -exit -threads $(THREADS)
 
 HANDOFF_FROM_FINAL := moreen_rob.v moreen_rob.spef moreen_rob.lef moreen_rob.gds moreen_rob_slow.lib \
-	moreen_rob_fast.lib moreen_rob_func.sdc moreen_rob_shift.sdc
+	moreen_rob_fast.lib moreen_rob_func_signoff.sdc moreen_rob_shift_signoff.sdc
 HANDOFF_WRITTEN := moreen_rob_typical.lib moreen_rob_func_slow.sdc moreen_rob_func_fast.sdc \
 	moreen_rob_shift_slow.sdc moreen_rob_shift_fast.sdc moreen_rob_scan.stil moreen_rob_pin_order.cfg \
 	moreen_rob_pin_order_layout.cfg moreen_rob_clock_report.txt MANIFEST.txt
