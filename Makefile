@@ -118,12 +118,14 @@ flow-ci: synth place check-floorplan check-floorplan-fault
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must fail on a copy with one bank moved and another turned.
+# The check must fail on a copy with one bank moved (10 um, off the M4 tracks) and another
+# turned.
 check-floorplan-fault: place
 	$(OPENROAD) tests/cases/damage_floorplan.tcl > $(LOGS)/damage_floorplan.log 2>&1
 	! PLACED_DB=$(BUILD_DIR)/4_place_damaged.odb $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(LOGS)/check_floorplan_fault.log 2>&1
 	grep -q '^FAIL macros' $(LOGS)/check_floorplan_fault.log
+	grep -q '^FAIL macro_pins .*g_bank.3' $(LOGS)/check_floorplan_fault.log
 
 # No control output may be unknown after reset (Icarus, four-state).
 four-state:

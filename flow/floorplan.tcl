@@ -118,12 +118,16 @@ for {set i 0} {$i < [llength $north_row]} {incr i} {
 # The last slot is flush with the east edge of the core.
 lset slot_x end [expr {$core_right - $bank_width}]
 
-# The lower bank of each side column stands one row below the upper one. The upper bank's
-# rd_out[0] pin lies 48 nm above its lower edge, and a wire leaving it on M4 must keep the
-# 72 nm that M4 asks from wide metal, the lower bank's obstruction (two violations that the
-# router could not clear when the banks abutted).
+# The lower bank of each side column stands one M4 track pitch (48 nm) below the upper one.
+# The upper bank's rd_out[0] pin lies 48 nm above its lower edge, and a wire leaving it on
+# M4 must keep the 72 nm that M4 asks from wide metal, the lower bank's obstruction (two
+# violations that the router could not clear when the banks abutted). The gap must be a
+# whole number of M4 pitches, so that the lower bank's pins stay on the M4 tracks: a gap of
+# one row (0.27 um) put all 521 pins of each lower bank 18 nm off the tracks, and the
+# router left 14,331 violations at those two pin edges after two iterations (groute 5).
+set m4_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
 set north_y [expr {$core_top - $bank_height}]
-set lower_y [expr {$core_top - 2 * $bank_height - $row_height}]
+set lower_y [expr {$core_top - 2 * $bank_height - $m4_pitch}]
 set placements [list \
   [list [lindex $slot_x 0] $lower_y MY] \
   [list [lindex $slot_x 0] $north_y MY]]

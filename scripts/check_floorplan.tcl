@@ -80,8 +80,9 @@ for {set i 2} {$i < $bank_count - 2} {incr i} {
 dict set expected [expr {$bank_count - 2}] {east upper R0}
 dict set expected [expr {$bank_count - 1}] {east lower R0}
 
-# The lower bank of a side column stands one row (0.27 um) below the upper one.
-set stack_gap [ord::microns_to_dbu 0.27]
+# The lower bank of a side column stands one M4 track pitch below the upper one.
+set m4 [[ord::get_db_tech] findLayer M4]
+set stack_gap [$m4 getPitch]
 set problems {}
 set previous_right [$core xMin]
 foreach index [lsort -integer [dict keys $banks]] {
@@ -128,6 +129,45 @@ if {$descriptor_ram eq ""} {
 }
 result macros [expr {$bank_count >= 6 && [llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems "; "] : "$bank_count banks in a U flush north, descriptor RAM in the centre"}]
+
+# MACRO PINS ON THE TRACKS
+# Every signal pin of a macro on M4 must lie on an M4 track, or the router cannot reach it
+# without spacing violations against its neighbours, 48 nm apart.
+set track_grid [$block findTrackGrid $m4]
+set tracks [$track_grid getGridY]
+set track_origin [lindex $tracks 0]
+set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set problems {}
+set pin_count 0
+foreach inst [concat [dict values $banks] $descriptor_ram] {
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set on_m4 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m4} {
+          set on_m4 1
+        }
+      }
+    }
+    if {!$on_m4} {
+      continue
+    }
+    incr pin_count
+    set box [$iterm getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step != 0} {
+      incr off
+    }
+  }
+  if {$off > 0} {
+    lappend problems "$off pins of [$inst getName] off the M4 tracks"
+  }
+}
+result macro_pins [expr {$pin_count > 0 && [llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "$pin_count macro pins on M4, all on the M4 tracks"}]
 
 # KEEP-OUTS
 set problems {}
