@@ -78,10 +78,11 @@ signoff-run:
 # any did. The steps are run through STEP_MAKE rather than a literal $(MAKE), so that
 # make -n lists them in order without running them.
 SIGNOFF_STEPS := signoff-run four-state four-state-fault bench-faults scan-shift scan-shift-fault clock-report-file \
-	check-vt check-vt-fault check-outline check-outline-fault check-floorplan check-floorplan-fault
+	check-vt check-vt-fault check-outline check-outline-fault check-floorplan check-floorplan-fault \
+	handoff handoff-fault
 STEPS_DIR := build/signoff/steps
 STEP_MAKE = $(MAKE) --no-print-directory SCAN_DB=$(FINAL_DB)
-STEP_LINE := ^(SIGNOFF|VT|OUTLINE|FOUR-STATE|SCAN|BENCH FAULTS) [A-Z]|^floorplan check:|^[0-9]+ targets missed|^every target met
+STEP_LINE := ^(SIGNOFF|VT|OUTLINE|FOUR-STATE|SCAN|BENCH FAULTS) [A-Z]|^floorplan check:|^[0-9]+ targets missed|^every target met|^handoff-[a-z-]+ +FAIL|^handoff-fault:
 
 define signoff_step
 	if $(STEP_MAKE) $(1) 2>&1 | tee $(STEPS_DIR)/$(1).log; then result=PASS; else result=FAIL; fi; \

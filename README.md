@@ -75,7 +75,8 @@ The placement picture colours the flops by clock tree: the two rx lane blocks st
 | clock report | `clock-report-file` | insertion from the clk_core port per clock (350 ps clk_core, 420 ps clk_rx and clk_tx), skew within each domain and at every clk_core to clk_rx and clk_core to clk_tx register pair (80 ps), at SS and FF in func; the hand-off file `build/flow/reports/clock_report.txt` | none planted: it fails on a missed target, as it did on the routed layout's five misses at SS and two at FF (own 1) |
 | SLVT share | `check-vt` | SLVT at most 28% of standard cells (tap, fill and decap cells and macros left out) | `check-vt-fault`: three in ten RVT and LVT cells moved to SLVT |
 | outline and utilization | `check-outline` | aspect 2:1 within 5%, starting utilization 53% within 3 points, cells at most 1.5 times the locked planned size | `check-outline-fault`: die and core half as tall again |
-| floorplan and scan chains | `check-floorplan` | utilization at the floorplan and after placement, bank and SRAM places and orientations, keep-outs, pin edges, each of the 32 chains traced from scan_in to scan_out within one clock domain and within 10% of an even share, routing layer settings | `check-floorplan-fault`: one bank moved, one turned |
+| floorplan and scan chains | `check-floorplan` | utilization at the floorplan and after placement, bank and SRAM places and orientations, every macro pin on the M4 tracks, keep-outs, pin edges, each of the 32 chains traced from scan_in to scan_out within one clock domain and within 10% of an even share, routing layer settings | `check-floorplan-fault`: one bank moved 10 um (off the M4 tracks), one turned |
+| hand-off views | `handoff` | LEF and DEF read back by OpenROAD, Liberty, SPEF and the standalone SDC by OpenSTA (each standalone SDC must reproduce the sign-off slacks of its mode and corner), GDS by KLayout, the pin order as placed against constraints/pin_order.cfg, the scan chain definition against the netlist, the clock report's targets | `handoff-fault`: each check on a damaged copy of its view |
 
 Not made, with the reason:
 - A clock slew script: the SDC sets no slew limit on clock paths (no `set_max_transition`), so there is nothing of our own to hold each clock-tree pin to. The clock-pin slew is judged by `signoff`'s clocks check.
