@@ -864,7 +864,7 @@ The clock trees are built by our own script from the floorplan, with every buffe
 
 - clk_core and clk_scan each enter through a BUFx12f beside their pin. The divider flops and the clock muxes sit behind the clk_core buffer, so no register hangs on a port net. A repeater beside the core, rx and tx muxes keeps the clk_scan edge sharp over the 150 um from its west-edge pin.
 - The root cells are sized for speed (DFFHQNx3 dividers, BUFx12f divider buffers, AO22x2 muxes), because the divided clocks start one divider flop and one buffer after clk_core.
-- The core tree rises as a trunk of BUFx24 from the core mux to the middle of the core. An H-tree of BUFx16f above it puts one column of taps in each of the four pin channels of the north row, where the bank slices are. The channels lie symmetrically about the middle, so two horizontal levels reach all four with equal wire, and three vertical levels cut each column into eight taps. Trunk and H-tree nets are routed at double width and spacing.
+- The core tree rises as a trunk of BUFx24 from the core mux to the middle of the core. An H-tree of BUFx16f above it puts one column of taps in each of the four pin channels of the north row, where the bank slices are. The channels lie symmetrically about the middle, so two horizontal levels reach all four with equal wire, and three vertical levels cut each column into eight taps. Trunk and H-tree nets are routed at double spacing and the default width (at double width their vias broke the rectangle-only rule of M4 and M5).
 - Below each tap, branch buffers (BUFx12f) drive at most eight leaf drivers. A leaf drives at most 24 clock pins within 30 um, which keeps clock-pin slew near 40 ps at TT.
 - Every clock gate is cloned by location. The registers of a gate are cut into leaf groups like the free registers, and each group gets its own copy of the gate (ICGx5) with the same enable and test enable, in the place of a leaf buffer (BUFx4f). ICGx5 and BUFx4f have the same delay within 2 ps from 15 to 30 fF at SS, TT and FF, so gated and free leaves arrive together at every corner and no branch needs delay buffers.
 - The tx tree covers the box of its registers with a trunk and a small H-tree of three levels, and has no branch level. The rx registers lie in two blocks far apart (the receive logic behind the fabric pins and the lane registers either side of the descriptor RAM), so a grid of taps over their box would leave some taps with 31 leaves and others with 2. Instead the rx leaf groups are cut by bisection into eight clusters of equal size, a cluster that has groups on both sides of a macro is cut again there, and each cluster gets a tap at its centroid. At global route, a tap whose cluster lay on both sides of the descriptor RAM reached the leaves on the far side 75 ps late. Why the global route made that net so slow was not found (the RAM obstructs M1 to M4, and clocks route on M5 to M7), but cutting the clusters there removed it. The cut does not yet reach the leaf groups (design review L4). With the divider flop and its buffer counted, they have about as many stages as the core tree, so in ``func`` their leaves land with the core leaves. The ring tree has a trunk and one tap level, since clk_ring has no crossing timed as synchronous.

@@ -591,8 +591,12 @@ detailed_placement
 check_placement
 
 # TRUNK ROUTING RULE
-# The trunks and the H-trees above the taps are routed at double width and spacing.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# The trunks and the H-trees above the taps are routed at double spacing, as the stock
+# tree builder routes its upper levels. At double width as well, every via where a trunk
+# wire changed layer or met a pin left a notch that breaks the rectangle-only rule of M4
+# and M5: 2,145 such markers on the trunk and node nets after two router iterations, which
+# the router did not reduce (groute 5).
+create_ndr -name clock_trunk -spacing {*2} -width {*1}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
