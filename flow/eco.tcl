@@ -60,7 +60,8 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
       $inst setPlacementStatus PLACED
     }
   }
-  detailed_placement
+  # As at global route: a new buffer over a macro needs more than the default limit.
+  detailed_placement -max_displacement {1000 200}
   check_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -27,7 +27,7 @@ if {[info exists ::env(GROUTE_HOLD_SESSION)]} {
   set margin [dict get [list fast $::env(HOLD_MARGIN_FAST) slow $::env(HOLD_MARGIN_SLOW)] $corner]
   global_route -start_incremental
   repair_timing -hold -hold_margin $margin -max_buffer_percent 20
-  detailed_placement
+  detailed_placement -max_displacement {1000 200}
   check_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -126,7 +126,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 20
-detailed_placement
+# Two wire buffers of this repair could not be placed within the default limit of 500
+# sites and 100 rows in groute 6 (DPL-0036); where they had been put was not recorded. The
+# limit now covers a buffer over any macro: 36 um across a side column, 47 um up or down a
+# stacked one.
+detailed_placement -max_displacement {1000 200}
 check_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_groute_congestion_repair.rpt
 estimate_parasitics -global_routing
