@@ -306,3 +306,53 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 99,868 after iteration 0, 45,986 after iteration 1 (route 2: 105,596 and 51,576)
      - none written
      - 08_rx_taps_and_route_2.rst
+   * - route 3 report
+     - 71b4953
+     - route 3 repeated for two iterations on groute 5, with the router's violation report
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45,986 (as route 3); 14,331 markers at the pin edges of banks 0 and 7, 6,647 M6 spacing against single-cut stack pads, 2,145 rectangle-only on double-width clock trunks
+     - n/a
+     - 09_route_causes_and_route_4.rst
+   * - pdn drc 2
+     - 71b4953
+     - power grid of place 6 alone (two cuts a layer), stock deck, 128 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as pdn drc 1: only the two ACTIVE.LUP.1 markers of a grid-only stream outside the rules that stock blocks break
+     - n/a
+     - 09_route_causes_and_route_4.rst
+   * - place 6
+     - 71b4953
+     - placement (lower side banks 48 nm below the upper ones, two-cut grid)
+     - +65.8 ps (ideal clocks)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 94,634 placed, 56.3%; every floorplan check item passes
+     - 09_route_causes_and_route_4.rst
+   * - cts 9
+     - 71b4953
+     - clock tree (trunks at double spacing, default width), setup and hold repair
+     - +6.1 ps
+     - 0
+     - repaired at placement parasitics
+     - n/a
+     - n/a
+     - scan match rx 5, tx 5, ring 14 BUFx2
+     - 09_route_causes_and_route_4.rst
+   * - groute 6
+     - 71b4953
+     - global route, setup and hold repair (margins 15/5 ps)
+     - -72.9 ps, 1 endpoint
+     - -72.9 ps
+     - func FF -34.8 ps before repair; 1,742 func and 127 shift cells
+     - 0
+     - n/a
+     - own clock report at global-route parasitics: every target met, clk_core insertion 343.4 ps at SS
+     - 09_route_causes_and_route_4.rst

@@ -59,7 +59,7 @@ Figures of the runs on the netlist of 71b4953 (runs/07_clock_structure_and_grid.
 | early sign-off (`signoff run --early`) | pass | 5 passed, the rest not run at this stage | place 4 | met |
 | hand-off views | built and read back | 17 of 17 files read back on final 1; standalone constraints reproduce the sign-off slacks within 0.001 ps | handoff on final 1 | met on the old layout; not yet built from a signed-off one |
 
-![Placement of place 5](runs/place_layout.png)
+![Placement of place 6](runs/place_layout.png)
 
 The placement picture colours the flops by clock tree: the two rx lane blocks stand either side of the descriptor RAM under the north row, and the tx registers among the packer's.
 
