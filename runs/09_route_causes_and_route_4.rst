@@ -104,4 +104,62 @@ clk_core's insertion keeps only 6.6 ps to its limit at SS, less than route 1's g
 route 4
 -------
 
-(pending)
+route 4 ran ``make route`` from groute 6 at 8 threads and was stopped after iteration 1.
+
+.. list-table:: Detailed-router violations
+   :header-rows: 1
+
+   * - iteration
+     - route 1 (place 3, stock tree)
+     - route 3 (groute 5)
+     - route 4 (groute 6)
+   * - 0
+     - 61,238
+     - 99,868
+     - 105,324
+   * - 1
+     - 16,227
+     - 45,986
+     - 46,045
+
+.. list-table:: The router's table after iteration 1, selected rows
+   :header-rows: 1
+
+   * - layer and rule
+     - route 1
+     - route 3
+     - route 4
+   * - M5 end-of-line keep-out
+     - 174
+     - 8,869
+     - 1,452
+   * - M5 rectangle-only
+     - 0
+     - 1,536
+     - 0
+   * - M6 metal spacing
+     - 324
+     - 6,965
+     - 1,009
+   * - V4 cut spacing
+     - 139
+     - 1,884
+     - 727
+   * - M3 short
+     - 3,304
+     - 781
+     - 7,969
+   * - M3 metal spacing
+     - 2,078
+     - 677
+     - 4,104
+   * - M2 short
+     - 822
+     - 1,688
+     - 3,539
+   * - M4 end-of-line keep-out
+     - 1,213
+     - 5,822
+     - 4,858
+
+The markers of the three causes went away or fell to a third or less, but M2 and M3 shorts and spacing rose by about as much, and the total stayed where route 3 left it. The two-cut stacks block about three times as many M3 tracks as single cuts (runs/07_clock_structure_and_grid.rst), and global route at placement shows 5.2% fewer M3 resources with them (1,548,984 against 1,633,549 on place 4), but route 1 had the same stacks and converged. Since route 2 had levelled off at about 21,000 from a start like this, route 4 was stopped so that the router's report of the same two iterations could be read (next section).

@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the routed layout of the run in runs/06_route_final_signoff.rst (signal metals M1 to M7 of the final GDS; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The last routed layout (final 1, netlist of commit a2a3cc0) reads SIGNOFF FAIL in signoff 1 and SIGNOFF OPEN with every miss listed in signoff 2. Its misses have been fixed at their causes and judged before detailed routing (runs/07_clock_structure_and_grid.rst, runs/08_rx_taps_and_route_2.rst). The new netlist (71b4953) is placed (place 5, with a row between the stacked banks), has its clock tree (cts 8) and is globally routed (groute 4), and the own clock report meets every target at SS and FF at global-route parasitics. Its detailed route (route 2) did not converge and was stopped after eight iterations with 21,090 violations. A first suspect, about 3,000 hold buffers on the fabric inputs crowded against the south pin edge by a 20 ps hold margin, was taken out (margin 15 ps) and removed only 5% of the router's first-pass violations (route 3, a trial). The power grid's 27,406 via stacks from M2 to M8, never judged for routability, are the next suspect. So there is no routed layout of the new netlist, `signoff run` has not been repeated beyond `--early` and the synthesized netlist's gate-level runs, and `signoff/pending` still lists the misses of final 1.
+**Status: not signed off.** The last routed layout (final 1, netlist of commit a2a3cc0) reads SIGNOFF FAIL in signoff 1 and SIGNOFF OPEN with every miss listed in signoff 2. Its misses have been fixed at their causes and judged before detailed routing (runs/07_clock_structure_and_grid.rst, runs/08_rx_taps_and_route_2.rst). The new netlist (71b4953) does not yet route: routes 2 to 4 stopped with about 46,000 router violations after two iterations, against route 1's 16,227. The router's own report on groute 5 showed three causes that route 1 did not have (runs/09_route_causes_and_route_4.rst): the lower side banks 18 nm off the M4 tracks, single-cut via stacks of the power grid landing on short stubs, and double-width clock trunks. Each is fixed (place 6, cts 9, groute 6, with 0 overflow and every clock target met at global-route parasitics), and those markers went away in route 4, but M3 shorts and spacing rose in their place and route 4 ended its second iteration at 46,045, so it was stopped. So there is no routed layout of the new netlist, `signoff run` has not been repeated beyond `--early` and the synthesized netlist's gate-level runs, and `signoff/pending` still lists the misses of final 1.
 
 ## RTL freeze
 
@@ -18,7 +18,7 @@ Figures come from the runs named in runs/README.rst: "place 3" is the placement 
 
 | target (specification) | limit | measured | run | status |
 |---|---|---|---|---|
-| clk_core period, setup | 941 ps, no negative slack | WNS -76.3 ps at SS, 150 endpoints; +208.7 ps at FF | signoff 1 | missed |
+| clk_core period, setup | no negative slack | +65.8 ps at placement (ideal clocks), +6.1 ps after the tree, -72.9 ps on 1 endpoint after repair at global route, all at SS | place 6, cts 9, groute 6 | missed at global route (a long gather path) |
 | hold, both modes | no negative slack | -91.0 ps at SS, -90.2 ps at FF (668 endpoints in func, 1,210 in shift) | signoff 1 | missed |
 | output hold, shift | no negative slack | -8.7 ps at FF, 21 ports | signoff 1 | missed |
 | packet_bytes_per_cycle | at least 32 | 32.00 (workload), 32.00 at 64, 80, 128, 192 and 256 bytes | bench | met |
@@ -43,18 +43,18 @@ Figures come from the runs named in runs/README.rst: "place 3" is the placement 
 
 ### New netlist before detailed routing
 
-Figures of the runs on the netlist of 71b4953 (runs/07_clock_structure_and_grid.rst, runs/08_rx_taps_and_route_2.rst). None of it is routed, so none of it is signed off.
+Figures of the runs on the netlist of 71b4953 (runs/07_clock_structure_and_grid.rst, runs/08_rx_taps_and_route_2.rst, runs/09_route_causes_and_route_4.rst). None of it is routed, so none of it is signed off.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clk_core period, setup | no negative slack | +57.9 ps at placement (ideal clocks), +6.4 ps after the tree, -61.8 ps on 2 endpoints after repair at global route, all at SS | place 5, cts 8, groute 4 | missed at global route (two long gather and bank write paths) |
-| hold buffers | about 3,000 planned after the tree | 2,305 func and 755 shift after the tree; 5,868 and 310 more at global route with a 20 ps margin at FF, 3,047 of all 9,238 on input paths | cts 8, groute 4 | over plan; the margin buffered every fabric input |
-| clock insertion, skew, crossing skew | 350 / 420 ps, 80 ps, 80 ps | at global-route parasitics: clk_core 318.5 ps max, skew 40.7 ps SS and 36.8 ps FF; clk_rx skew 47.6 ps SS and 39.6 ps FF; every crossing pair within -43.1 to +35.1 ps | cts 8 | met before routing |
-| clk_scan match in shift | trees within half a buffer | rx, tx and ring within 7 ps at SS; ring 23.8 ps early at FF | cts 8 | met at SS only (design review L1) |
-| global route overflow | none | 0 edges | groute 4 | met |
-| detailed route | clean | stopped after 8 iterations with 21,090 violations (route 1: 9 after 7); first pass 105,596 with a 20 ps hold margin, 99,868 with 15 ps (route 1: 61,238) | route 2, route 3 | missed, cause not found |
+| clk_core period, setup | no negative slack | +65.8 ps at placement (ideal clocks), +6.1 ps after the tree, -72.9 ps on 1 endpoint after repair at global route, all at SS | place 6, cts 9, groute 6 | missed at global route (a long gather path) |
+| hold buffers | about 3,000 planned after the tree | 2,824 func and 200 shift after the tree; 1,742 and 127 more at global route with a 15 ps margin at FF | cts 9, groute 6 | met the plan after the tree; 4,893 in all |
+| clock insertion, skew, crossing skew | 350 / 420 ps, 80 ps, 80 ps | at global-route parasitics: clk_core 343.4 ps max at SS, skew 44.9 ps SS and 37.4 ps FF; clk_rx skew 32.7 ps at both; clk_tx 26.5 and 20.9 ps; every crossing pair within -51.9 to +53.3 ps | groute 6 | met before routing; clk_core insertion 6.6 ps from its limit |
+| clk_scan match in shift | trees within half a buffer | rx, tx and ring within 6.8 ps at SS (5, 5 and 14 BUFx2); not measured at FF in cts 9 (cts 8: ring 23.8 ps early at FF) | cts 9 | met at SS only (design review L1) |
+| global route overflow | none | 0 edges | groute 6 | met |
+| detailed route | clean | route 4: 105,324 after iteration 0, 46,045 after iteration 1, stopped (route 1: 61,238 and 16,227, 9 at the end); route 2 stopped at 21,090 after 8 iterations | route 2, route 4 | missed; three causes fixed, M3 congestion left |
 | gate-level runs, synthesized netlist | every run passes | 12 of 12 items pass (three random starts and all ones); the final netlist does not exist yet | gatesim on synth 4 | met on the synthesized netlist |
-| power grid DRC | clean | 0 markers on every judged rule, grid alone, whole die | pdn drc 1 | met before routing |
+| power grid DRC | clean | 0 markers on every judged rule, grid alone, whole die, with one cut (pdn drc 1) and two cuts a layer (pdn drc 2) | pdn drc 2 | met before routing |
 | RTL bench from random starts | every run passes | 12 of 12 (frozen RTL: 0 of 12) | bench 2 | met |
 | early sign-off (`signoff run --early`) | pass | 5 passed, the rest not run at this stage | place 4 | met |
 | hand-off views | built and read back | 17 of 17 files read back on final 1; standalone constraints reproduce the sign-off slacks within 0.001 ps | handoff on final 1 | met on the old layout; not yet built from a signed-off one |
@@ -99,8 +99,10 @@ Not made, with the reason:
 - The packer's beat select (`u_packer.send_beat`) drives the mux of all 1,024 packet data bits and limits the clk_core to clk_tx paths. Placement cannot shorten it; a duplicated select would need an RTL change.
 - The scan inputs miss hold by about 77 ps before repair, since each chain now starts at its latest leaf. Hold repair must take them.
 - The ECO stage has not yet been seen to converge on a routed layout.
-- Two M4 spacing violations at the SRAM edges of banks 0 and 7 stayed through 22 router iterations in route 1. Their cause (abutting banks) is fixed in the floorplan, but no routed layout shows it yet.
-- The detailed route of the new netlist does not converge (route 2), and its cause is not found (runs/08_rx_taps_and_route_2.rst).
+- Two M4 spacing violations at the SRAM edges of banks 0 and 7 stayed through 22 router iterations in route 1. Their cause (abutting banks) is fixed in the floorplan by a gap of one M4 pitch, but no routed layout shows it yet. The first fix, a gap of one row, put the lower banks' pins off the M4 tracks and was one of the causes of routes 2 and 3 failing; the floorplan check now tests every macro pin against the tracks.
+- The detailed route of the new netlist does not converge. Three causes were found and fixed (runs/09_route_causes_and_route_4.rst), but route 4 ended its second iteration with as many violations as route 3, now mostly M3 shorts and spacing, whose cause is not yet found.
+- With the clock trunks at the default width (against the rectangle-only markers of double width), clk_core's insertion at global route rose from 318.5 to 343.4 ps at SS, 6.6 ps under its limit.
+- The router's violation report lists fewer markers than its own count (34,501 against 45,986 on groute 5); the difference was not looked into.
 - Design review L1 to L4 (ring clk_scan match at FF, shift hold buffers on fabric inputs, rx taps at the ends of the size steps, leaves over 24 pins) are open in the flow.
 - The routed picture's SRAMs are empty outlines: the kit has no layout for them.
 
