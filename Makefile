@@ -125,7 +125,7 @@ check-floorplan-fault: place
 	! PLACED_DB=$(BUILD_DIR)/4_place_damaged.odb $(OPENROAD) scripts/check_floorplan.tcl \
 		> $(LOGS)/check_floorplan_fault.log 2>&1
 	grep -q '^FAIL macros' $(LOGS)/check_floorplan_fault.log
-	grep -q '^FAIL macro_pins .*g_bank.3' $(LOGS)/check_floorplan_fault.log
+	grep -q '^FAIL macro_pins .*g_bank..3..\.u_bank' $(LOGS)/check_floorplan_fault.log
 
 # No control output may be unknown after reset (Icarus, four-state).
 four-state:
