@@ -163,3 +163,19 @@ route 4 ran ``make route`` from groute 6 at 8 threads and was stopped after iter
      - 4,858
 
 The markers of the three causes went away or fell to a third or less, but M2 and M3 shorts and spacing rose by about as much, and the total stayed where route 3 left it. The two-cut stacks block about three times as many M3 tracks as single cuts (runs/07_clock_structure_and_grid.rst), and global route at placement shows 5.2% fewer M3 resources with them (1,548,984 against 1,633,549 on place 4), but route 1 had the same stacks and converged. Since route 2 had levelled off at about 21,000 from a start like this, route 4 was stopped so that the router's report of the same two iterations could be read (next section).
+
+
+Route 4's report (route 4 repeated)
+-----------------------------------
+
+The detailed router ran again on groute 6 for the same two iterations, by hand, with its violation report; its table equals route 4's (46,045). The report lists 34,601 markers. They now gather in the two pin channels of the north row, between banks 2 and 3 (x 85 to 120 um) and between banks 4 and 5 (x 186 to 221 um), above y 100 um: 14,758 markers there, 43% of all, against a few hundred a 20 um bin in the same places on groute 5. The largest classes over the die:
+
+.. code-block:: text
+
+   M2  end-of-line keep-out, signal        4,119
+   M3  short against VDD or VSS            4,019
+   M3  spacing against VDD or VSS          3,138
+   M2  short, signal                       2,489
+   M4  end-of-line keep-out, signal        2,370
+
+Of the 7,157 M3 markers against a supply net, the centres lie 1.0 to 1.16 um past a multiple of 2.16 um from the M9 offset, that is under the M9 straps, where the two-cut stacks stand. The pin channels hold the bank slices' logic and the clock taps, and every bank pin enters them on M4 from the macro edge, so their M3 demand is the die's highest. With two cuts a layer each stack column blocks about three times the M3 tracks of a single cut, and there the router runs out of them. Single cuts gave the M6 spacing markers above instead. Neither grid serves as it is: the next grid keeps single-cut M3 access and lands the upper cuts on pads that the router can pass (or leaves fewer stack columns in the pin channels), and it is judged by two router iterations before a full route. Route 1 had the same two-cut stacks and converged, with fewer markers in the channels; why the new placement puts more M3 demand there has not been measured.

@@ -356,3 +356,13 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - n/a
      - own clock report at global-route parasitics: every target met, clk_core insertion 343.4 ps at SS
      - 09_route_causes_and_route_4.rst
+   * - route 4
+     - 71b4953
+     - detailed route from groute 6, stopped after iteration 1; repeated by hand for the router's report
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 105,324 after iteration 0, 46,045 after iteration 1; 43% of the report's markers in the two north pin channels, M3 against the two-cut stacks
+     - none written
+     - 09_route_causes_and_route_4.rst
