@@ -178,4 +178,4 @@ The detailed router ran again on groute 6 for the same two iterations, by hand, 
    M2  short, signal                       2,489
    M4  end-of-line keep-out, signal        2,370
 
-Of the 7,157 M3 markers against a supply net, the centres lie 1.0 to 1.16 um past a multiple of 2.16 um from the M9 offset, that is under the M9 straps, where the two-cut stacks stand. The pin channels hold the bank slices' logic and the clock taps, and every bank pin enters them on M4 from the macro edge, so their M3 demand is the die's highest. With two cuts a layer each stack column blocks about three times the M3 tracks of a single cut, and there the router runs out of them. Single cuts gave the M6 spacing markers above instead. Neither grid serves as it is: the next grid keeps single-cut M3 access and lands the upper cuts on pads that the router can pass (or leaves fewer stack columns in the pin channels), and it is judged by two router iterations before a full route. Route 1 had the same two-cut stacks and converged, with fewer markers in the channels; why the new placement puts more M3 demand there has not been measured.
+All 7,385 M3 markers against a supply net lie within the 0.4 um width of an M9 strap (VDD straps at x 189.8 um plus multiples of 4.32 um, VSS straps 2.16 um on), where the two-cut stacks stand. The pin channels hold the bank slices' logic and the clock taps, and every bank pin enters them on M4 from the macro edge, so their M3 demand is the die's highest. With two cuts a layer each stack column blocks about three times the M3 tracks of a single cut, and there the router runs out of them. Single cuts gave the M6 spacing markers above instead. Neither grid serves as it is: the next grid keeps single-cut M3 access and lands the upper cuts on pads that the router can pass (or leaves fewer stack columns in the pin channels), and it is judged by two router iterations before a full route. Route 1 had the same two-cut stacks and converged, with fewer markers in the channels; why the new placement puts more M3 demand there has not been measured.
