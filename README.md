@@ -100,7 +100,7 @@ Not made, with the reason:
 - The scan inputs miss hold by about 77 ps before repair, since each chain now starts at its latest leaf. Hold repair must take them.
 - The ECO stage has not yet been seen to converge on a routed layout.
 - Two M4 spacing violations at the SRAM edges of banks 0 and 7 stayed through 22 router iterations in route 1. Their cause (abutting banks) is fixed in the floorplan by a gap of one M4 pitch, but no routed layout shows it yet. The first fix, a gap of one row, put the lower banks' pins off the M4 tracks and was one of the causes of routes 2 and 3 failing; the floorplan check now tests every macro pin against the tracks.
-- The detailed route of the new netlist does not converge. Three causes were found and fixed (runs/09_route_causes_and_route_4.rst), but route 4 ended its second iteration with as many violations as route 3, now mostly M3 shorts and spacing, whose cause is not yet found.
+- The detailed route of the new netlist does not converge. Three causes were found and fixed (runs/09_route_causes_and_route_4.rst), but route 4 ended its second iteration with as many violations as route 3, now mostly M2 and M3 shorts and spacing; 43% of them lie in the two north pin channels, and every M3 marker against the supply lies at a two-cut via stack. Neither grid tried so far routes; why the channels need more M3 than in route 1 is not measured.
 - With the clock trunks at the default width (against the rectangle-only markers of double width), clk_core's insertion at global route rose from 318.5 to 343.4 ps at SS, 6.6 ps under its limit.
 - The router's violation report lists fewer markers than its own count (34,501 against 45,986 on groute 5); the difference was not looked into.
 - Design review L1 to L4 (ring clk_scan match at FF, shift hold buffers on fabric inputs, rx taps at the ends of the size steps, leaves over 24 pins) are open in the flow.
