@@ -24,6 +24,11 @@ if {[check_antennas -report_file $reports_dir/6_route_antenna_global.rpt] > 0} {
   check_placement
 }
 
+# SUPPLY STACKS
+# Single cuts at V2 and V3 before the detailed router runs (see flow/thin_stacks.tcl).
+source flow/thin_stacks.tcl
+thin_supply_stacks
+
 # DETAILED ROUTE
 source flow/detail_route.tcl
 set drc_count [route_and_fill $reports_dir/6_route_drc.rpt]
