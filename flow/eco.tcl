@@ -144,8 +144,8 @@ set input_db $::env(BUILD_DIR)/$input
 source flow/common.tcl
 set block [ord::get_db_block]
 
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+source flow/route_resources.tcl
+set_route_resources
 global_route -start_incremental
 set marked 0
 foreach name $names {

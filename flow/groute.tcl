@@ -25,6 +25,8 @@ if {[info exists ::env(GROUTE_HOLD_SESSION)]} {
   }
   set cells_before [llength [get_cells *]]
   set margin [dict get [list fast $::env(HOLD_MARGIN_FAST) slow $::env(HOLD_MARGIN_SLOW)] $corner]
+  source flow/route_resources.tcl
+  set_route_resources
   global_route -start_incremental
   repair_timing -hold -hold_margin $margin -max_buffer_percent 20
   detailed_placement -max_displacement {1000 200}
@@ -107,11 +109,9 @@ set summary_file $reports_dir/6_groute_summary.rpt
 file delete $summary_file
 
 # GLOBAL ROUTE
-# Signals stay on M2 to M7 (M1 only for pin access), and clock nets on M5 to M7. Each layer
-# keeps 15% of its tracks back for the detailed router. At 25%, the placed design still
-# overflowed 182 edges after 25 rounds, all at the mouth of one bank's channel.
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+# Layers and resources: flow/route_resources.tcl.
+source flow/route_resources.tcl
+set_route_resources
 global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports_dir/6_groute_congestion.rpt -verbose
 
