@@ -366,3 +366,33 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 105,324 after iteration 0, 46,045 after iteration 1; 43% of the report's markers in the two north pin channels, M3 against the two-cut stacks
      - none written
      - 09_route_causes_and_route_4.rst
+   * - route 5
+     - 71b4953
+     - detailed route from groute 6 with single cuts at V2 and V3 of the supply stacks (7366f60), stopped after iteration 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 96,493 after iteration 0, 40,102 after iteration 1 (route 4: 105,324 and 46,045); M3 shorts 5,681 after iteration 0 (route 4: 11,747)
+     - none written
+     - 10_route_5_and_channel_zones.rst
+   * - groute 7
+     - 71b4953
+     - global route with the channel-mouth zones (6cdc9f5), setup and hold repair (margins 15/5 ps)
+     - -65.0 ps, 13 endpoints
+     - -187.4 ps
+     - func FF -30.0 ps before repair; 1,252 func and 107 shift cells
+     - 0
+     - n/a
+     - wirelength 1,683,126 um (groute 6: 1,589,445)
+     - 10_route_5_and_channel_zones.rst
+   * - route 6
+     - 71b4953
+     - detailed route from groute 7, 30 iterations
+     - -224.9 ps, 290 endpoints (routed extraction, func)
+     - -8,217.3 ps
+     - FF -7.2 ps (45 endpoints), SS -0.4 ps (1), func only
+     - n/a
+     - 3 at the end (two M3 spacing under banks 3 and 4, one M6 spacing against VDD); 78,131 after iteration 0, 22,349 after iteration 1
+     - not counted
+     - 10_route_5_and_channel_zones.rst

@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the routed layout of the run in runs/06_route_final_signoff.rst (signal metals M1 to M7 of the final GDS; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The last routed layout (final 1, netlist of commit a2a3cc0) reads SIGNOFF FAIL in signoff 1 and SIGNOFF OPEN with every miss listed in signoff 2. Its misses have been fixed at their causes and judged before detailed routing (runs/07_clock_structure_and_grid.rst, runs/08_rx_taps_and_route_2.rst). The new netlist (71b4953) does not yet route: routes 2 to 4 stopped with about 46,000 router violations after two iterations, against route 1's 16,227. The router's own report on groute 5 showed three causes that route 1 did not have (runs/09_route_causes_and_route_4.rst): the lower side banks 18 nm off the M4 tracks, single-cut via stacks of the power grid landing on short stubs, and double-width clock trunks. Each is fixed (place 6, cts 9, groute 6, with 0 overflow and every clock target met at global-route parasitics), and those markers went away in route 4, but M3 shorts and spacing rose in their place and route 4 ended its second iteration at 46,045, so it was stopped. So there is no routed layout of the new netlist, `signoff run` has not been repeated beyond `--early` and the synthesized netlist's gate-level runs, and `signoff/pending` still lists the misses of final 1.
+**Status: not signed off.** The last routed layout (final 1, netlist of commit a2a3cc0) reads SIGNOFF FAIL in signoff 1 and SIGNOFF OPEN with every miss listed in signoff 2. Its misses have been fixed at their causes and judged before detailed routing (runs/07_clock_structure_and_grid.rst, runs/08_rx_taps_and_route_2.rst). The new netlist (71b4953) now routes: route 6 ended with 3 router violations after 30 iterations (runs/10_route_5_and_channel_zones.rst). Routes 2 to 5 had stopped with 40,000 to 51,000 violations after two iterations. Three causes were fixed first (runs/09_route_causes_and_route_4.rst: the lower side banks off the M4 tracks, single-cut stack stubs, double-width trunks). Then the V2 and V3 cuts at the foot of each supply stack became single cuts (route 5). Last, global route kept more of M2 to M4 free at the mouths of the north pin channels, where every bank's write data passes on its way from the lane registers (groute 7). The ECO round, the final database and `signoff run` have not yet run on route 6. So `signoff/pending` still lists the misses of final 1, with what each fix awaits.
 
 ## RTL freeze
 
@@ -18,7 +18,7 @@ Figures come from the runs named in runs/README.rst: "place 3" is the placement 
 
 | target (specification) | limit | measured | run | status |
 |---|---|---|---|---|
-| clk_core period, setup | no negative slack | +65.8 ps at placement (ideal clocks), +6.1 ps after the tree, -72.9 ps on 1 endpoint after repair at global route, all at SS | place 6, cts 9, groute 6 | missed at global route (a long gather path) |
+| clk_core period, setup | no negative slack | +65.8 ps at placement (ideal clocks), +6.1 ps after the tree, -65.0 ps on 13 endpoints after repair at global route, all at SS | place 6, cts 9, groute 7 | missed at global route (crossings into banks 6 and 7, the gather path) |
 | hold, both modes | no negative slack | -91.0 ps at SS, -90.2 ps at FF (668 endpoints in func, 1,210 in shift) | signoff 1 | missed |
 | output hold, shift | no negative slack | -8.7 ps at FF, 21 ports | signoff 1 | missed |
 | packet_bytes_per_cycle | at least 32 | 32.00 (workload), 32.00 at 64, 80, 128, 192 and 256 bytes | bench | met |
@@ -47,12 +47,13 @@ Figures of the runs on the netlist of 71b4953 (runs/07_clock_structure_and_grid.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clk_core period, setup | no negative slack | +65.8 ps at placement (ideal clocks), +6.1 ps after the tree, -72.9 ps on 1 endpoint after repair at global route, all at SS | place 6, cts 9, groute 6 | missed at global route (a long gather path) |
-| hold buffers | about 3,000 planned after the tree | 2,824 func and 200 shift after the tree; 1,742 and 127 more at global route with a 15 ps margin at FF | cts 9, groute 6 | met the plan after the tree; 4,893 in all |
+| clk_core period, setup | no negative slack | +65.8 ps at placement (ideal clocks), +6.1 ps after the tree, -65.0 ps on 13 endpoints after repair at global route, all at SS | place 6, cts 9, groute 7 | missed at global route (crossings into banks 6 and 7, the gather path) |
+| hold buffers | about 3,000 planned after the tree | 2,824 func and 200 shift after the tree; 1,252 and 107 more at global route with a 15 ps margin at FF | cts 9, groute 7 | met the plan after the tree; 4,383 in all |
 | clock insertion, skew, crossing skew | 350 / 420 ps, 80 ps, 80 ps | at global-route parasitics: clk_core 343.4 ps max at SS, skew 44.9 ps SS and 37.4 ps FF; clk_rx skew 32.7 ps at both; clk_tx 26.5 and 20.9 ps; every crossing pair within -51.9 to +53.3 ps | groute 6 | met before routing; clk_core insertion 6.6 ps from its limit |
 | clk_scan match in shift | trees within half a buffer | rx, tx and ring within 6.8 ps at SS (5, 5 and 14 BUFx2); not measured at FF in cts 9 (cts 8: ring 23.8 ps early at FF) | cts 9 | met at SS only (design review L1) |
-| global route overflow | none | 0 edges | groute 6 | met |
-| detailed route | clean | route 4: 105,324 after iteration 0, 46,045 after iteration 1, stopped (route 1: 61,238 and 16,227, 9 at the end); route 2 stopped at 21,090 after 8 iterations | route 2, route 4 | missed; three causes fixed, M3 congestion left |
+| global route overflow | none | 0 edges, with the channel-mouth zones | groute 7 | met |
+| detailed route | clean | route 6: 78,131 after iteration 0, 22,349 after iteration 1, 3 at the end (30 iterations): two M3 spacing markers under the bottom edges of banks 3 and 4, one M6 spacing against VDD by bank 4 (route 4: 46,045 after iteration 1, stopped) | route 6 | 3 violations left for the ECO round |
+| setup and hold on the routed extraction, func | no negative slack | SS setup -224.9 ps (290 endpoints, lane registers to the write registers of banks 6, 7 and 1), FF hold -7.2 ps (45), SS hold -0.4 ps (1), before any ECO | route 6 | missed; the side-bank crossings need their launch registers nearer |
 | gate-level runs, synthesized netlist | every run passes | 12 of 12 items pass (three random starts and all ones); the final netlist does not exist yet | gatesim on synth 4 | met on the synthesized netlist |
 | power grid DRC | clean | 0 markers on every judged rule, grid alone, whole die, with one cut (pdn drc 1) and two cuts a layer (pdn drc 2) | pdn drc 2 | met before routing |
 | RTL bench from random starts | every run passes | 12 of 12 (frozen RTL: 0 of 12) | bench 2 | met |
@@ -100,7 +101,9 @@ Not made, with the reason:
 - The scan inputs miss hold by about 77 ps before repair, since each chain now starts at its latest leaf. Hold repair must take them.
 - The ECO stage has not yet been seen to converge on a routed layout.
 - Two M4 spacing violations at the SRAM edges of banks 0 and 7 stayed through 22 router iterations in route 1. Their cause (abutting banks) is fixed in the floorplan by a gap of one M4 pitch, but no routed layout shows it yet. The first fix, a gap of one row, put the lower banks' pins off the M4 tracks and was one of the causes of routes 2 and 3 failing; the floorplan check now tests every macro pin against the tracks.
-- The detailed route of the new netlist does not converge. Three causes were found and fixed (runs/09_route_causes_and_route_4.rst), but route 4 ended its second iteration with as many violations as route 3, now mostly M2 and M3 shorts and spacing; 43% of them lie in the two north pin channels, and every M3 marker against the supply lies at a two-cut via stack. Neither grid tried so far routes; why the channels need more M3 than in route 1 is not measured.
+- On route 6 the crossings from the lane registers to the side banks' write registers miss setup by up to 224.9 ps at SS on the routed extraction, 160 ps worse than at global route. The lane registers stand under the middle of the north row, 130 to 150 um from banks 0, 1, 6 and 7.
+- The channel-mouth zones of global route (flow/route_resources.tcl) are a fix at the router, not at the cause: the lane registers seated beside the descriptor RAM send every bank's write data past the two channel mouths. They cost 4.3% more wire and 137 ps of setup at global route before repair (groute 7). Whether a placement of the lane registers along the bank arc would serve both the crossings and the router was not tried.
+- The single cuts at the foot of the supply stacks are made by the route stage (flow/thin_stacks.tcl), after placement and global route have seen two-cut blockage on M3. The thinned grid was checked with the kit's deck in four 20 um windows only, before `signoff run` checks the whole routed layout.
 - With the clock trunks at the default width (against the rectangle-only markers of double width), clk_core's insertion at global route rose from 318.5 to 343.4 ps at SS, 6.6 ps under its limit.
 - The router's violation report lists fewer markers than its own count (34,501 against 45,986 on groute 5); the difference was not looked into.
 - Design review L1 to L4 (ring clk_scan match at FF, shift hold buffers on fabric inputs, rx taps at the ends of the size steps, leaves over 24 pins) are open in the flow.
