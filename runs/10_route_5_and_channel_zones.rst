@@ -112,3 +112,19 @@ The ECO stage's extraction session ran by hand on route 6 (``ECO_EXTRACT_SESSION
    FF  hold     -7.2 ps, 45 failing endpoints (u_credit.crd_chunks[2] on clk_rx, u_transmit.pkt_data on clk_tx)
 
 The worst setup paths are the crossings from the lane registers to the write registers of the side banks: ``g_bank[7].u_bank.write_data[167]`` -224.9 ps, ``g_bank[6]`` -184.2 ps, ``g_bank[1]`` -120.4 ps. Global route had them at -65.0 ps, so the routed wires came out about 160 ps slower on these paths, which now detour round the channel-mouth zones or run on M5 to M7. That is more than the ECO's setup repair can be expected to take at one core period of 941 ps. The crossings to the side banks need the lane registers (or a copy of their data on clk_rx) nearer those banks. The crossing-placement plan put every lane register under the middle of the row, and that same placement also sent the write data through the channel mouths. Shift mode and TT were not timed on route 6.
+
+Clock report on route 6
+-----------------------
+
+``make -o build/flow/6_route.odb clock-report-file CLOCK_REPORT_DB=build/flow/6_route.odb CLOCK_REPORT_SPEF=build/flow/6_route.spef`` ran the own clock report on the routed database with the extraction above, in ``func``, one corner a session. Every target is met at both corners:
+
+.. code-block:: text
+
+   corner  clock     max latency  skew    crossing pairs
+   SS      clk_core  244.2 ps     40.6    rx to core -10.6 to +26.8, core to rx -22.1 to -12.8
+   SS      clk_rx    234.0        14.9    core to tx -39.4 to +8.8, tx to core +17.8 to +21.2
+   SS      clk_tx    252.0        21.6
+   FF      clk_core  157.6        28.4    rx to core -11.6 to +14.6, core to tx -22.2 to +12.5
+   SRAM clock pins at SS: 40.7 to 43.5 ps before their slice registers
+
+clk_core's insertion at global route was 343.4 ps at SS (groute 6), about 100 ps above this extraction. The cause of that gap was not looked into. The report is of the routed database before the ECO, not of a final layout.

@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the routed layout of the run in runs/06_route_final_signoff.rst (signal metals M1 to M7 of the final GDS; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The last routed layout (final 1, netlist of commit a2a3cc0) reads SIGNOFF FAIL in signoff 1 and SIGNOFF OPEN with every miss listed in signoff 2. Its misses have been fixed at their causes and judged before detailed routing (runs/07_clock_structure_and_grid.rst, runs/08_rx_taps_and_route_2.rst). The new netlist (71b4953) now routes: route 6 ended with 3 router violations after 30 iterations (runs/10_route_5_and_channel_zones.rst). Routes 2 to 5 had stopped with 40,000 to 51,000 violations after two iterations. Three causes were fixed first (runs/09_route_causes_and_route_4.rst: the lower side banks off the M4 tracks, single-cut stack stubs, double-width trunks). Then the V2 and V3 cuts at the foot of each supply stack became single cuts (route 5). Last, global route kept more of M2 to M4 free at the mouths of the north pin channels, where every bank's write data passes on its way from the lane registers (groute 7). The ECO round, the final database and `signoff run` have not yet run on route 6. So `signoff/pending` still lists the misses of final 1, with what each fix awaits.
+**Status: not signed off.** The last routed layout (final 1, netlist of commit a2a3cc0) reads SIGNOFF FAIL in signoff 1 and SIGNOFF OPEN with every miss listed in signoff 2. Its misses have been fixed at their causes and judged before detailed routing (runs/07_clock_structure_and_grid.rst, runs/08_rx_taps_and_route_2.rst). The new netlist (71b4953) now routes: route 6 ended with 3 router violations after 30 iterations (runs/10_route_5_and_channel_zones.rst). Routes 2 to 5 had stopped with 40,000 to 51,000 violations after two iterations. Three causes were fixed first (runs/09_route_causes_and_route_4.rst: the lower side banks off the M4 tracks, single-cut stack stubs, double-width trunks). Then the V2 and V3 cuts at the foot of each supply stack became single cuts (route 5). Last, global route kept more of M2 to M4 free at the mouths of the north pin channels, where every bank's write data passes on its way from the lane registers (groute 7). The own clock report meets every target at SS and FF on route 6's routed extraction. The ECO round, the final database and `signoff run` have not yet run on route 6. So `signoff/pending` still lists the misses of final 1, with what each fix awaits.
 
 ## RTL freeze
 
@@ -50,6 +50,7 @@ Figures of the runs on the netlist of 71b4953 (runs/07_clock_structure_and_grid.
 | clk_core period, setup | no negative slack | +65.8 ps at placement (ideal clocks), +6.1 ps after the tree, -65.0 ps on 13 endpoints after repair at global route, all at SS | place 6, cts 9, groute 7 | missed at global route (crossings into banks 6 and 7, the gather path) |
 | hold buffers | about 3,000 planned after the tree | 2,824 func and 200 shift after the tree; 1,252 and 107 more at global route with a 15 ps margin at FF | cts 9, groute 7 | met the plan after the tree; 4,383 in all |
 | clock insertion, skew, crossing skew | 350 / 420 ps, 80 ps, 80 ps | at global-route parasitics: clk_core 343.4 ps max at SS, skew 44.9 ps SS and 37.4 ps FF; clk_rx skew 32.7 ps at both; clk_tx 26.5 and 20.9 ps; every crossing pair within -51.9 to +53.3 ps | groute 6 | met before routing; clk_core insertion 6.6 ps from its limit |
+| clock insertion, skew, crossing skew, routed | 350 / 420 ps, 80 ps, 80 ps | routed extraction, func: clk_core 244.2 ps max at SS and 157.6 at FF, skew 40.6 and 28.4 ps; clk_rx 234.0 ps max, skew 14.9 ps; clk_tx 252.0 ps max, skew 21.6 ps (SS); every crossing pair within -39.4 to +26.8 ps at SS and -22.2 to +14.6 ps at FF | route 6 | met at SS and FF (own clock report on the routed database, before the ECO) |
 | clk_scan match in shift | trees within half a buffer | rx, tx and ring within 6.8 ps at SS (5, 5 and 14 BUFx2); not measured at FF in cts 9 (cts 8: ring 23.8 ps early at FF) | cts 9 | met at SS only (design review L1) |
 | global route overflow | none | 0 edges, with the channel-mouth zones | groute 7 | met |
 | detailed route | clean | route 6: 78,131 after iteration 0, 22,349 after iteration 1, 3 at the end (30 iterations): two M3 spacing markers under the bottom edges of banks 3 and 4, one M6 spacing against VDD by bank 4 (route 4: 46,045 after iteration 1, stopped) | route 6 | 3 violations left for the ECO round |
@@ -104,7 +105,7 @@ Not made, with the reason:
 - On route 6 the crossings from the lane registers to the side banks' write registers miss setup by up to 224.9 ps at SS on the routed extraction, 160 ps worse than at global route. The lane registers stand under the middle of the north row, 130 to 150 um from banks 0, 1, 6 and 7.
 - The channel-mouth zones of global route (flow/route_resources.tcl) are a fix at the router, not at the cause: the lane registers seated beside the descriptor RAM send every bank's write data past the two channel mouths. They cost 4.3% more wire and 137 ps of setup at global route before repair (groute 7). Whether a placement of the lane registers along the bank arc would serve both the crossings and the router was not tried.
 - The single cuts at the foot of the supply stacks are made by the route stage (flow/thin_stacks.tcl), after placement and global route have seen two-cut blockage on M3. The thinned grid was checked with the kit's deck in four 20 um windows only, before `signoff run` checks the whole routed layout.
-- With the clock trunks at the default width (against the rectangle-only markers of double width), clk_core's insertion at global route rose from 318.5 to 343.4 ps at SS, 6.6 ps under its limit.
+- With the clock trunks at the default width (against the rectangle-only markers of double width), clk_core's insertion at global route rose from 318.5 to 343.4 ps at SS, 6.6 ps under its limit. On route 6's routed extraction it is 244.2 ps. Why the global-route estimate of the clock wires is about 100 ps above the extraction was not looked into.
 - The router's violation report lists fewer markers than its own count (34,501 against 45,986 on groute 5); the difference was not looked into.
 - Design review L1 to L4 (ring clk_scan match at FF, shift hold buffers on fabric inputs, rx taps at the ends of the size steps, leaves over 24 pins) are open in the flow.
 - The routed picture's SRAMs are empty outlines: the kit has no layout for them.
