@@ -12,6 +12,11 @@ if {[info exists ::env(CTS_HOLD_SESSION)]} {
   set input_db $::env(BUILD_DIR)/[dict get {func 5_cts_scan.odb shift 5_cts_func_hold.odb} $mode]
   source flow/common.tcl
   set ::clock_tree_built 1
+  # The constraints place the port delays at the register nearest the mean clock arrival when
+  # they are read, so the wires are estimated before them, as sign-off reads its extraction
+  # first. Clock nets take their own wire model only once the clocks exist, so the estimate
+  # is made again after the constraints; the reference register is chosen on the first.
+  estimate_parasitics -placement
   read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -44,8 +49,9 @@ if {[info exists ::env(CTS_SCAN_SESSION)]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # Gated registers are left out, since OpenSTA passes no edge through a clock gate whose
-  # test enable is held at 1.
+  # Gated registers are left out. They were left out when OpenSTA passed no edge through a
+  # clock gate whose test enable is held at 1; the flow's libraries now drop that condition
+  # (flow/common.tcl), and the match has not been measured again with them included.
   proc tree_mean {mux} {
     set pending [list $mux]
     set total 0.0
@@ -178,6 +184,9 @@ foreach inst [concat $root_cells $tree_cells] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+# The supply connections leave the estimate inconsistent (EST-0104 at the design repair
+# below, in the first tree run after global_connect was added here), so it is made again.
+estimate_parasitics -placement
 
 # A tree can be judged on its own before timing repair.
 if {[info exists ::env(CTS_TREE_ONLY)]} {

@@ -1,22 +1,34 @@
 set handoff_dir $::env(BUILD_DIR)/handoff
 file mkdir $handoff_dir
 
-# TIMING VIEW OF ONE CORNER
-# Each Liberty view is written in a session of its own with only its corner loaded, since
-# with both loaded the fast view takes the slow clock-to-output times. Input drivers are
-# removed because the model would count the clock port's driver into every arc.
+# TIMING OF ONE CORNER
+# Each corner is timed, and its Liberty view written, in a session of its own with only its
+# corner loaded: with both loaded the fast view took the slow clock-to-output times, and the
+# fast summary of final 8 read 1,036 hold misses where sign-off found none. The extraction is
+# read before the constraints, as sign-off reads it, since the port delays stand at the
+# register nearest the mean clock arrival found when the constraints are read. For the view,
+# input drivers are then removed, because the model would count the clock port's driver into
+# every arc.
 if {[info exists ::env(FINAL_VIEW_CORNER)]} {
-  set corners [list $::env(FINAL_VIEW_CORNER)]
+  set corner $::env(FINAL_VIEW_CORNER)
+  set corners [list $corner]
   set input_db $::env(BUILD_DIR)/6_final.odb
   source flow/common.tcl
   set ::clock_tree_built 1
+  read_spef $handoff_dir/moreen_rob.spef
   read_sdc $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
+  source flow/timing_summary.tcl
+  timing_summary $reports_dir/6_final_summary.rpt "final, extracted, $corner corner alone" $corners
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} > $reports_dir/6_final_setup_$corner.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} > $reports_dir/6_final_hold_$corner.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_final_electrical_$corner.rpt
   set_drive 0 [all_inputs]
-  read_spef $handoff_dir/moreen_rob.spef
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name moreen_rob_$::env(FINAL_VIEW_CORNER) -cell_name moreen_rob \
-    $handoff_dir/moreen_rob_$::env(FINAL_VIEW_CORNER).lib
+  write_timing_model -library_name moreen_rob_$corner -cell_name moreen_rob \
+    $handoff_dir/moreen_rob_$corner.lib
   exit
 }
 
@@ -24,9 +36,6 @@ set corners {slow fast}
 set input_db $::env(BUILD_DIR)/6_$::env(FINAL_FROM).odb
 source flow/common.tcl
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 
 # SUPPLY PINS
 # A layout whose kept cells were never tied (before the tree stage did it) is tied here.
@@ -47,21 +56,6 @@ file copy -force $::env(SDC_SHIFT) $handoff_dir/moreen_rob_shift_signoff.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $handoff_dir/moreen_rob.spef
-foreach corner $corners {
-  read_spef -corner $corner $handoff_dir/moreen_rob.spef
-}
-
-# TIMING
-source flow/timing_summary.tcl
-file delete $reports_dir/6_final_summary.rpt
-timing_summary $reports_dir/6_final_summary.rpt "final, extracted" $corners
-foreach corner $corners {
-  report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew capacitance fanout} > $reports_dir/6_final_setup_$corner.rpt
-  report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew capacitance fanout} > $reports_dir/6_final_hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_final_electrical.rpt
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $handoff_dir/moreen_rob.lef
@@ -85,7 +79,8 @@ exec klayout -zz -rd design_name=moreen_rob -rd in_def=$build_dir/6_final.def \
   >& $reports_dir/6_final_gds.log
 file copy -force $build_dir/6_final.gds $handoff_dir/moreen_rob.gds
 
-# LIBERTY VIEWS
+# TIMING AND LIBERTY VIEWS
+file delete $reports_dir/6_final_summary.rpt
 foreach corner $corners {
   exec env FINAL_VIEW_CORNER=$corner openroad -exit -no_init -threads $::env(THREADS) flow/final.tcl \
     >& $reports_dir/6_final_view_$corner.log

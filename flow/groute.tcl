@@ -10,9 +10,11 @@ if {[info exists ::env(GROUTE_HOLD_SESSION)]} {
   set input_db $::env(BUILD_DIR)/$input
   source flow/common.tcl
   set ::clock_tree_built 1
+  # The constraints place the port delays at the register nearest the mean clock arrival when
+  # they are read, so the wires are estimated first, as sign-off reads its extraction first.
+  estimate_parasitics -global_routing
   read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
   set before [sta::worst_slack_cmd min]
 
   # Endpoints by hold slack before repair, which shows what each margin would buffer.
@@ -55,11 +57,11 @@ if {[info exists ::env(GROUTE_CHECK_SESSION)]} {
   set input_db $::env(BUILD_DIR)/6_groute_hold_4.odb
   source flow/common.tcl
   set ::clock_tree_built 1
+  estimate_parasitics -global_routing
   read_sdc $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
   source flow/timing_summary.tcl
   set summary_file $reports_dir/6_groute_summary.rpt
-  estimate_parasitics -global_routing
   timing_summary $summary_file "after hold repair (fast hold overstated on divided clocks)"
   report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} > $reports_dir/6_groute_setup_slow.rpt

@@ -15,11 +15,13 @@ read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(HANDOFF_DB)
 
-# As in the final stage's views: propagated clocks, no input drivers, no source latency.
+# As in the final stage's views: the extraction read before the constraints (the port delays
+# stand at the register nearest the mean clock arrival found when they are read), propagated
+# clocks, no input drivers, no source latency.
 set ::clock_tree_built 1
+read_spef $handoff_dir/moreen_rob.spef
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
-read_spef $handoff_dir/moreen_rob.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name moreen_rob_typical -cell_name moreen_rob $handoff_dir/moreen_rob_typical.lib
