@@ -9,6 +9,10 @@ ROUTE_ITERATIONS ?= 30
 FINAL_FROM ?= eco
 # Hold margin of the ECO round (ps), against the routed extraction.
 ECO_HOLD_MARGIN ?= 5
+# Setup margin of the ECO round (ps). On route 8 the setup session reached +0.1 ps, and the
+# next session, which reads the same extraction with the repaired nets unextracted, read
+# -8.4 ps on 11 endpoints (eco 5).
+ECO_SETUP_MARGIN ?= 10
 NUM_BANKS ?= 8
 # Hold margins at global route (ps). Routed extraction read the worst FF hold 26 ps worse
 # than global route's estimate on the first routed layout, but with the present tree the
@@ -21,7 +25,7 @@ BUILD_DIR := build/flow
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 NETLIST := $(BUILD_DIR)/1_synth.v
-export BUILD_DIR THREADS NUM_BANKS HOLD_MARGIN_FAST HOLD_MARGIN_SLOW ECO_HOLD_MARGIN SDC_FUNC SDC_SHIFT NETLIST ROUTE_ITERATIONS FINAL_FROM
+export BUILD_DIR THREADS NUM_BANKS HOLD_MARGIN_FAST HOLD_MARGIN_SLOW ECO_HOLD_MARGIN ECO_SETUP_MARGIN SDC_FUNC SDC_SHIFT NETLIST ROUTE_ITERATIONS FINAL_FROM
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
@@ -92,7 +96,7 @@ $(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clo
 $(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/route_resources.tcl flow/tree_routes.tcl flow/timing_summary.tcl flow/common.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT),HOLD_MARGIN_FAST=$(HOLD_MARGIN_FAST) HOLD_MARGIN_SLOW=$(HOLD_MARGIN_SLOW)))
 $(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/thin_stacks.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/net_names.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
+$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/net_names.tcl flow/leaf_split.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)))
 $(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_$(FINAL_FROM).odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # Insertion, skew and crossing-pair skew at each corner, from the final layout.

@@ -163,8 +163,8 @@ The hand-built clock distribution, the crossing placement, the masks on ``crd_in
    * - C2
      - In ``shift`` ``test_mode`` is 1 at the test enable of every clock gate and copy, and OpenSTA then passes no rising edge through an ICG, so the 7,168 gated registers have no clock in the flow's own shift timing and the shift hold repair cannot see them. Their scan links are still timed in ``func``, where the SI hold check stays active with ``scan_enable`` at 0, and each chain stays inside one tree.
      - medium
-     - Open in the flow. Sign-off times these registers (it is not limited in the same way).
-     - sign-off slack hold/shift and setup/shift
+     - Fixed in the flow after signoff 3 found a shift hold miss at ``scan_in[9]`` (-6.0 ps at FF) behind a gate that the flow did not time. Every stage reads the sequential libraries from copies without the gates' enable condition on their CLK to GCLK arcs, as sign-off reads them (flow/common.tcl, runs/13_flow_timing_views_and_eco_6.rst); a scratch session on route 8 then timed that path at -6.0 ps, as sign-off did.
+     - the ECO's shift sessions (eco 6: -14.7 ps on 2 endpoints at FF before repair, where eco 5 read +11.8 ps); sign-off slack hold/shift and setup/shift
    * - C3
      - The documents said the divided clocks stop at the edge that samples ``div_rst_n`` low and that the outputs change with no divided edge. The divider flops still step at that edge, so a divided clock can have a last high phase of one core period, and a message launched at that edge shows for about 65 ps before the mask.
      - low
@@ -209,8 +209,8 @@ Three changes followed that review: the rx tree's taps placed on clusters of its
    * - L4
      - The cut at macros reaches the taps but not the leaves: ``rx_leaf_75`` drives 27 pins on both sides of the descriptor RAM. 7 rx and 3 core leaves exceed the 24 pins that the specification gives, because small groups are merged after the span check. The RAM obstructs M1 to M4 only, and clocks route on M5 to M7, so the explanation in the run record of the 75 ps seen in cts 7 is not shown.
      - low
-     - Open. Cut leaf groups at macros, merge only on the same side, and check pin count and span after merging.
-     - tree report listing leaves over 24 pins or across a macro, empty; per-leaf arrival at global-route parasitics
+     - Partly taken. Signoff 3 found 14 clock pins over the slew limit at TT on four such leaves of route 8 (``rx_leaf_69``: 17 pins over 153 um). The tree script now cuts each leaf group at any macro it lies on both sides of, after merging (scratch tree run cts 12: no buffer leaf across a macro), and the ECO splits such leaves on a routed layout (flow/leaf_split.tcl, four on route 8). Leaves over 24 pins are not checked.
+     - the ECO summary's list of split leaves; a search of the tree stage's database for leaves across a macro (runs/13_flow_timing_views_and_eco_6.rst); sign-off clocks slew
    * - L5
      - The Macros section still gave the stack as 93.6 um of a 135 um height and four channels of 17.6 um in 70.5 um.
      - low

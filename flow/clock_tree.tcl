@@ -235,13 +235,26 @@ proc gated_pins {gate} {
 # free branch waits for a gated one. Each group joins the nearest tap. With branches set,
 # the groups of a tap are shared out over branch buffers of at most branch_size groups, so
 # that a tap drives a few branch buffers however dense its part of the block is.
+#
+# A group is then cut at any macro that it lies on both sides of (design review L4): on
+# route 8, four leaves (rx_leaf_69 with 17 pins among them) reached registers on both sides
+# of the descriptor RAM, which is 8.4 um wide and so fits inside one group's span, and 14
+# of their clock pins were over the slew limit at TT in signoff 3.
+proc local_groups {items} {
+  set groups {}
+  foreach group [merge_small_groups [leaf_groups $items]] {
+    set groups [concat $groups [split_at_macros $group]]
+  }
+  return $groups
+}
+
 proc make_groups {registers gates} {
   set groups {}
-  foreach group [merge_small_groups [leaf_groups [register_items $registers]]] {
+  foreach group [local_groups [register_items $registers]] {
     lappend groups [concat [list "" $group] [centroid $group]]
   }
   foreach gate $gates {
-    foreach group [merge_small_groups [leaf_groups [register_items [gated_pins $gate]]]] {
+    foreach group [local_groups [register_items [gated_pins $gate]]] {
       lappend groups [concat [list $gate $group] [centroid $group]]
     }
   }
@@ -379,23 +392,32 @@ proc small_tree {tree root_name levels longest branches} {
 # A cluster with groups on both sides of a macro is cut there, so that no leaf net has to
 # cross a macro. At global route the rx tap beside the descriptor RAM reached its leaves on
 # the far side 75 ps late.
+proc macro_boxes {} {
+  global block macro_boxes
+  if {![info exists macro_boxes]} {
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+  }
+  return $macro_boxes
+}
+
 proc split_at_macros {cluster} {
-  global block
+  if {[llength $cluster] < 2} {
+    return [list $cluster]
+  }
   set xs [lmap entry $cluster {lindex $entry 1}]
   set ys [lmap entry $cluster {lindex $entry 2}]
   set x_min [tcl::mathfunc::min {*}$xs]
   set x_max [tcl::mathfunc::max {*}$xs]
   set y_min [tcl::mathfunc::min {*}$ys]
   set y_max [tcl::mathfunc::max {*}$ys]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set left [microns [$box xMin]]
-    set right [microns [$box xMax]]
-    set bottom [microns [$box yMin]]
-    set top [microns [$box yMax]]
+  foreach box [macro_boxes] {
+    lassign $box left bottom right top
     if {$x_min < $left && $x_max > $right && $y_max > $bottom && $y_min < $top} {
       set axis 1
       set cut [expr {($left + $right) / 2.0}]

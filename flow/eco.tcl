@@ -2,6 +2,62 @@ set spef $::env(BUILD_DIR)/6_route.spef
 set touched_file $::env(BUILD_DIR)/6_eco_touched.txt
 set summary_file $::env(BUILD_DIR)/reports/6_eco_summary.rpt
 
+# REPEATERS ON SLOW ROUTED NETS
+# Design repair plans its buffers on estimated wires, so a net whose routed wire runs far
+# past its estimate keeps its slew: on route 8, lane data nets into the muxes of the pin
+# channels, routed up to 2.7 times their Manhattan length, were left at up to 634 ps against
+# the 320 ps limit at SS. Each net still over the limit on the extraction after design repair
+# gets one repeater midway between its driver and the centroid of its loads, which drives
+# all the loads; both halves are routed again.
+proc repeat_slow_nets {buffer report} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -violators > $report
+  set nets [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+    }
+  }
+  close $channel
+  set master [[ord::get_db] findMaster $buffer]
+  set count 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$iterm isOutputSignal]} {
+        set driver $centre
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [concat [list $iterm] $centre]
+      }
+    }
+    if {![llength $driver] || ![llength $loads]} {
+      continue
+    }
+    set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]) / 2}]
+    set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]) / 2}]
+    set inst [odb::dbInst_create $block $master slew_repeater_$count]
+    set output [odb::dbNet_create $block slew_repeater_${count}_net]
+    foreach load $loads {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
 # NET NAMES
 # The first session renames every net that shares its name with a cell (see
 # flow/net_names.tcl) and writes the database that the later sessions read.
@@ -33,9 +89,11 @@ if {[info exists ::env(ECO_EXTRACT_SESSION)]} {
 
 # REPAIR, ONE MODE AND CORNER A SESSION
 # Each session loads one corner, as in the hold sessions at global route, and reads the
-# routed extraction. Nets made by an earlier session have no parasitics there, and they
-# are all short. Every cell that was placed before is locked during legalization, so only
-# new and resized cells move, and only their nets lose their wires.
+# routed extraction. Nets made by an earlier session are not in it; they, and the nets that a
+# repair makes or changes, are timed on placement estimates (without an estimate, the
+# resizer fell back to wire load models, EST-0027, and the repair judged its own nets with no
+# wire). Every cell that was placed before is locked during legalization, so only new and
+# resized cells move, and only their nets lose their wires.
 if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   lassign [split $::env(ECO_REPAIR_SESSION) /] mode corner kind input output
   set corners $corner
@@ -43,9 +101,15 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   source flow/common.tcl
   set block [ord::get_db_block]
   set ::clock_tree_built 1
+  # The port delays of both modes stand at the register nearest the mean clock arrival, which
+  # the constraints find when they are read. The routed extraction is therefore read first, as
+  # the sign-off timing reads it: read after the constraints, it left the reference to be
+  # chosen on cell delays alone (on route 8 in shift at FF, u_credit.crd_seq[4] instead of
+  # u_gather.window[4][10]).
+  estimate_parasitics -placement
+  read_spef $spef
   read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
   set_propagated_clock [all_clocks]
-  read_spef $spef
   source flow/timing_summary.tcl
   timing_summary $summary_file "$mode $corner before $kind repair" $corner
 
@@ -61,7 +125,12 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   }
   set cells_before [llength [$block getInsts]]
 
+  set split_nets {}
   switch $kind {
+    leaves {
+      source flow/leaf_split.tcl
+      set split_nets [split_leaves_at_macros $summary_file]
+    }
     hold {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
     }
@@ -70,14 +139,18 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
       # design repair (79 pins over the slew limit were left at global route on groute 9).
       # The nets that the repair makes have no extracted parasitics, so the count after it
       # reads them as estimated by the repair; the final stage's extraction judges them.
+      # With the 20% margins of the global-route stage, design repair took route 8 from 615
+      # pins to 180 on 99 nets (a scratch run of this session); without them, to 439.
       set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-      repair_design_held 0
+      repair_design_held 0 -slew_margin 20 -cap_margin 20
       lappend electrical [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+      set repeated [repeat_slow_nets BUFx6f_ASAP7_75t_R $reports_dir/6_eco_slow_nets.rpt]
       set channel [open $summary_file a]
       puts $channel [format "%s %s design repair: pins over the slew limit %d before, %d after; over the capacitance limit %d before, %d after" \
                        $mode $corner {*}[lmap i {0 2 1 3} {lindex $electrical $i}]]
+      puts $channel "$mode $corner repeaters on nets still over the slew limit: $repeated"
       close $channel
-      repair_timing -setup -repair_tns 100 -skip_gate_cloning
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
     }
   }
   # A resized cell may no longer fit where it stands, so it is free to move.
@@ -94,6 +167,12 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   }
 
   set touched {}
+  foreach net $split_nets {
+    lappend touched [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
@@ -129,10 +208,12 @@ exec env ECO_NAMES_SESSION=1 openroad -exit -no_init -threads $::env(THREADS) fl
 exec env ECO_EXTRACT_SESSION=1 openroad -exit -no_init -threads $::env(THREADS) flow/eco.tcl \
   >& $::env(BUILD_DIR)/reports/6_eco_extract.log
 
-# Setup comes first, since hold repair keeps the setup slack it finds.
+# The leaves across a macro are split first (flow/leaf_split.tcl), so that the repairs time
+# the clock as it will be routed. Setup comes next, since hold repair keeps the setup slack
+# it finds.
 set input 6_eco_0.odb
 set index 0
-foreach step {func/slow/setup func/fast/hold func/slow/hold shift/fast/hold shift/slow/hold} {
+foreach step {func/slow/leaves func/slow/setup func/fast/hold func/slow/hold shift/fast/hold shift/slow/hold} {
   set output 6_eco_[incr index].odb
   exec env ECO_REPAIR_SESSION=$step/$input/$output openroad -exit -no_init -threads $::env(THREADS) flow/eco.tcl \
     >& $::env(BUILD_DIR)/reports/6_eco_[string map {/ _} $step].log
