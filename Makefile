@@ -96,7 +96,7 @@ $(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clo
 $(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/route_resources.tcl flow/tree_routes.tcl flow/timing_summary.tcl flow/common.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT),HOLD_MARGIN_FAST=$(HOLD_MARGIN_FAST) HOLD_MARGIN_SLOW=$(HOLD_MARGIN_SLOW)))
 $(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/thin_stacks.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/net_names.tcl flow/leaf_split.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)))
+$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/spef_without.awk flow/net_names.tcl flow/leaf_split.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)))
 $(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_$(FINAL_FROM).odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # Insertion, skew and crossing-pair skew at each corner, from the final layout.

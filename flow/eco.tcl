@@ -107,7 +107,18 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   # chosen on cell delays alone (on route 8 in shift at FF, u_credit.crd_seq[4] instead of
   # u_gather.window[4][10]).
   estimate_parasitics -placement
-  read_spef $spef
+  # A net that an earlier session changed keeps, in the extraction, its old wire to every load
+  # it had: on route 8 the setup session of eco 6 ended at +10.1 ps, and the next session,
+  # reading the whole extraction, put the same layout at -91.7 ps on 181 endpoints. The
+  # sessions therefore read a copy without the nets in the touched list (flow/spef_without.awk),
+  # and those keep their placement estimates.
+  if {[file exists $touched_file] && [file size $touched_file] > 0} {
+    set session_spef $::env(BUILD_DIR)/6_eco_session.spef
+    exec awk -f flow/spef_without.awk $touched_file $spef > $session_spef 2> $session_spef.count
+    read_spef $session_spef
+  } else {
+    read_spef $spef
+  }
   read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
   set_propagated_clock [all_clocks]
   source flow/timing_summary.tcl
@@ -285,52 +296,33 @@ foreach name $names {
 }
 global_route -end_incremental
 
-# PINS AT A ROUTER TILE EDGE
-# The detailed router works in tiles of 7 routing cells in its first iteration. Twice (eco 2
-# on route 6 and eco 3 on route 7) it stopped there with DRT-1231 on a scan-enable pin of an
-# SDFHx1 that the repair had not touched: each time the pin spans a tile edge and its one
-# preferred access point lies just outside the tile (3 and 9 database units across the edge at
-# x = 280 and 378 routing cells). Pin access gave that pin the same point as in the first
-# route, which routed such pins from nothing without complaint. The wires of every net with a
-# preferred access point within 20 units of an x tile edge are therefore taken up, so that
-# the router meets these pins as it did in the first route. Clock nets are taken up too,
-# since a clock pin at a tile edge could stop the router as well; they keep their guides, and
-# the ECO does not time its own route, so the final stage's extraction is the first to time
-# them again. A preferred access point is held in the cell's placed orientation, so its x lies at the
-# cell's left edge plus its offset whatever the orientation.
-set grid_x [[$block getGCellGrid] getGridX]
-set tile [expr {[lindex $grid_x 7] - [lindex $grid_x 0]}]
-set edge_nets [dict create]
-set edge_clock_nets 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach ap [$iterm getPrefAccessPoints] {
-      set x [expr {[$box xMin] + [lindex [$ap getPoint] 0]}]
-      set offset [expr {($x - [lindex $grid_x 0]) % $tile}]
-      if {min($offset, $tile - $offset) > 20} {
-        continue
-      }
-      if {![dict exists $edge_nets [$net getName]] && [$net getSigType] eq "CLOCK"} {
-        incr edge_clock_nets
-      }
-      dict set edge_nets [$net getName] $net
-    }
+# EVERY WIRE TAKEN UP
+# The detailed router stopped in three ECO rounds with DRT-1231 on the scan-enable pin of an
+# SDFHx1 that the repair had not touched and whose net kept its wire: eco 2 on route 6, eco 3
+# on route 7 and eco 6 on route 8 (u_packer.buffer_group[12].data[105], at 70% of the first
+# iteration). The first two pins had their one preferred access point a few database units
+# outside a first-iteration tile (3 and 9 units), and taking up the nets of every such point
+# (about 3,000 nets) got eco 4 through its first iteration. The third pin's point lay 2,997
+# units inside its tile, but its shapes crossed the tile's edge by 32 units, so that rule did
+# not reach it, and no rule on the pins' places has been shown to cover every case. The
+# first route, which routes every pin from nothing, never stopped there, and the ECO's route
+# already cost as much as a route from scratch (eco 4: every tile visited, 32,882 violations
+# after the first iteration). So the ECO takes up the wire of every signal and clock net and
+# routes the whole layout again on the global routes, whose changed nets were routed again
+# above. The final stage's extraction is the first to time the new wires.
+set taken_up 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken_up
   }
-}
-dict for {name net} $edge_nets {
-  odb::dbWire_destroy [$net getWire]
 }
 
 source flow/detail_route.tcl
 set drc_count [route_and_fill $reports_dir/6_eco_drc.rpt]
 set channel [open $summary_file a]
 puts $channel "nets routed again $marked of [llength $names]"
-puts $channel "nets with a pin at a router tile edge routed again [dict size $edge_nets], $edge_clock_nets of them clock nets"
+puts $channel "nets whose wires were taken up before the detailed route $taken_up"
 puts $channel "detailed route violations $drc_count"
 close $channel
 write_db $build_dir/6_eco.odb
