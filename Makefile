@@ -64,7 +64,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 # Cell counts, area, flip-flops, threshold voltage shares and the worst paths
 # with ideal clocks and no wires.
 $(STAMPS)/synth_report.sha256: $(NETLIST) FORCE
-	@flow/stamp.sh $@ $(NETLIST) flow/synth/report.tcl flow/common.tcl $(SDC_FUNC) \
+	@flow/stamp.sh $@ $(NETLIST) flow/synth/report.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) \
 		-- "$$(openroad -version)"
 
 $(REPORTS)/synth_report.txt: $(STAMPS)/synth_report.sha256
@@ -86,18 +86,18 @@ $(1): $(BUILD_DIR)/$(2)
 endef
 
 $(eval $(call stage,floorplan,2_floorplan.odb,$(NETLIST) constraints/pin_order.cfg \
-	flow/floorplan.tcl flow/common.tcl))
-$(eval $(call stage,pdn,3_pdn.odb,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/common.tcl))
+	flow/floorplan.tcl flow/common.tcl flow/liberty.tcl))
+$(eval $(call stage,pdn,3_pdn.odb,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/common.tcl flow/liberty.tcl))
 $(eval $(call stage,place,4_place.odb,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl \
-	flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+	flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
-$(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clock_tree.tcl flow/timing_summary.tcl flow/common.tcl flow/scan.tcl \
+$(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clock_tree.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl flow/scan.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT)))
-$(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/route_resources.tcl flow/tree_routes.tcl flow/timing_summary.tcl flow/common.tcl \
+$(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/route_resources.tcl flow/tree_routes.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT),HOLD_MARGIN_FAST=$(HOLD_MARGIN_FAST) HOLD_MARGIN_SLOW=$(HOLD_MARGIN_SLOW)))
-$(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/thin_stacks.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/spef_without.awk flow/net_names.tcl flow/leaf_split.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)))
-$(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_$(FINAL_FROM).odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/thin_stacks.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/spef_without.awk flow/net_names.tcl flow/leaf_split.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)))
+$(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_$(FINAL_FROM).odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # Insertion, skew and crossing-pair skew at each corner, from the final layout.
 clock-report: $(BUILD_DIR)/6_final.odb

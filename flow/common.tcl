@@ -16,64 +16,15 @@ if {![info exists input_db]} {
 }
 
 # LIBERTY
-# The kit's clock gates (ICGx*) give their CLK to GCLK arcs the condition
-# (ENA) + (!ENA * SE). OpenSTA passes no rising edge through such an arc once case analysis
-# holds ENA or SE at 1, so in shift, where test_mode holds every gate's SE high, the
-# registers behind a gate had no clock and went untimed: the ECO's shift sessions on route 8
-# read +11.8 ps at FF, where sign-off timed scan_in[9] into such a register at -6.0 ps. The
-# sequential libraries are therefore read from copies in the build folder that drop this
-# condition from the gates' combinational arcs only; it stays on their pulse-width checks.
-proc ungated_liberty {path} {
-  global build_dir
-  set channel [open $path]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set group ""
-  set type ""
-  set dropped 0
-  set out {}
-  foreach line $lines {
-    if {[regexp {^\s*(\w+)\s*\([^)]*\)\s*\{} $line -> name]} {
-      set group $name
-      set type ""
-    }
-    regexp {^\s*timing_type : (\w+);} $line -> type
-    if {$group eq "timing" && [string match combinational* $type]
-        && [regexp {^(\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";$} $line -> indent]} {
-      set line $indent
-      incr dropped
-    }
-    lappend out $line
-  }
-  if {$dropped == 0} {
-    error "ungated_liberty: no clock gate arc with an enable condition in $path"
-  }
-  set dir $build_dir/liberty
-  file mkdir $dir
-  set copy $dir/[file tail $path]
-  # Written under a name of its own and renamed, so that a session that reads the copy
-  # meanwhile never sees a part of it.
-  set partial $copy.[pid]
-  set channel [open $partial w]
-  puts -nonewline $channel [join $out "\n"]
-  close $channel
-  file rename -force $partial $copy
-  return $copy
-}
-
-proc liberty_file {path} {
-  if {[string match *_SEQ_* [file tail $path]]} {
-    return [ungated_liberty $path]
-  }
-  return $path
-}
+# The sequential libraries are read as sign-off reads them (flow/liberty.tcl).
+source flow/liberty.tcl
 
 # Placement reads the slow corner alone. The clock tree and later stages list
 # their corners in corners, and every read then names its corner.
 if {![info exists corners]} {
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [liberty_file [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]]
+      read_liberty [liberty_file [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0] $build_dir/liberty]
     }
   }
 
@@ -86,7 +37,7 @@ if {![info exists corners]} {
     set process [dict get {slow SS fast FF} $corner]
     foreach vt {RVT LVT SLVT} {
       foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty -corner $corner [liberty_file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]] 0]]
+        read_liberty -corner $corner [liberty_file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]] 0] $build_dir/liberty]
       }
     }
     read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib

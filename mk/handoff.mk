@@ -87,8 +87,8 @@ handoff-liberty:
 		$(STA) scripts/handoff/liberty_readback.tcl
 
 # STANDALONE CONSTRAINTS
-# The sign-off session of each mode writes the constraints of both corners and the slacks
-# that their read-back must reproduce.
+# The sign-off sessions of each mode, one a corner, write the constraints of their corner and
+# the slacks that their read-back must reproduce.
 handoff-sdc-func handoff-sdc-shift: handoff-sdc-%:
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_SDC=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) \
@@ -153,7 +153,7 @@ handoff-fault:
 	grep -q '^CLOCK REPORT FAIL no section for the fast corner' $(HANDOFF_FAULTS)/clock_report.log
 
 	$(DAMAGE) sdc $(HANDOFF_DIR)/moreen_rob_func_slow.sdc $(HANDOFF_FAULTS)/moreen_rob_func_slow.sdc
-	cp $(HANDOFF_WORK)/func_slacks.txt $(HANDOFF_FAULTS)/
+	cp $(HANDOFF_WORK)/func_slow_slacks.txt $(HANDOFF_FAULTS)/
 	! HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_FAULTS) HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_STANDALONE_SDC=$(HANDOFF_FAULTS)/moreen_rob_func_slow.sdc \
 		$(STA) scripts/handoff/sdc_readback.tcl > $(HANDOFF_FAULTS)/sdc.log 2>&1
 	grep -q '^SDC FAIL func slow fab_in setup: ' $(HANDOFF_FAULTS)/sdc.log

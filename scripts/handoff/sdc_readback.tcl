@@ -6,35 +6,30 @@ set sdc_file $::env(HANDOFF_STANDALONE_SDC)
 set tolerance 1.0
 source scripts/handoff/slack_table.tcl
 
-# LIBRARIES OF BOTH CORNERS
-# Both corners are loaded, as in the sign-off session, although only one is compared. With
-# several corners OpenSTA gives a generated clock one source latency over all of them, and a
-# session of one corner would time the divided clocks differently from the sign-off session.
+# LIBRARIES OF ONE CORNER
+# Only the compared corner is loaded, as in the sign-off session of each mode and corner,
+# and the sequential libraries are read as sign-off reads them (flow/liberty.tcl).
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corners {slow fast}
-define_corners {*}$corners
-foreach loaded $corners {
-  set process [dict get {slow SS fast FF} $loaded]
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $loaded [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]] 0]
-    }
+source flow/liberty.tcl
+set process [dict get {slow SS fast FF} $corner]
+define_corners $corner
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty -corner $corner [liberty_file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]] 0] $work_dir/liberty]
   }
-  read_liberty -corner $loaded $platform/lib/NLDM/fakeram7_64x256.lib
-  read_liberty -corner $loaded $platform/lib/NLDM/fakeregfile_128x64.lib
 }
+read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# HAND-OFF NETLIST, CONSTRAINTS AND PARASITICS
+# HAND-OFF NETLIST, PARASITICS AND CONSTRAINTS
 read_verilog $handoff_dir/moreen_rob.v
 link_design moreen_rob
+read_spef $handoff_dir/moreen_rob.spef
 read_sdc $sdc_file
-foreach loaded $corners {
-  read_spef -corner $loaded $handoff_dir/moreen_rob.spef
-}
 
 # COMPARISON
 set reference [dict create]
-set channel [open $work_dir/${mode}_slacks.txt]
+set channel [open $work_dir/${mode}_${corner}_slacks.txt]
 while {[gets $channel line] >= 0} {
   lassign $line row_corner group side slack
   if {$row_corner eq $corner} {

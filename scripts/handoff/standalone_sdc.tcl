@@ -2,20 +2,29 @@ set mode $::env(HANDOFF_MODE)
 set sdc_file $::env(HANDOFF_SDC)
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
-set corners {slow fast}
+
+# ONE CORNER A SESSION
+# Sign-off times each mode and corner in a session of its own, with the extraction read
+# before the constraints, so each corner picks its own reference registers. This session
+# runs itself once for each corner.
+if {![info exists ::env(HANDOFF_CORNER)]} {
+  foreach corner {slow fast} {
+    exec env HANDOFF_CORNER=$corner openroad -exit -no_init -threads $::env(THREADS) \
+      scripts/handoff/standalone_sdc.tcl >@ stdout 2>@ stderr
+  }
+  puts "SDC PASS $mode: standalone constraints written for slow and fast"
+  exit
+}
+set corners [list $::env(HANDOFF_CORNER)]
 set input_db $::env(HANDOFF_DB)
 source flow/common.tcl
 source scripts/handoff/slack_table.tcl
 
 # SIGN-OFF SESSION
-# The order is that of the final stage: the constraints are read before the parasitics, so
-# that the reference registers are the ones the sign-off constraints pick.
 set ::clock_tree_built 1
+read_spef $handoff_dir/moreen_rob.spef
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $handoff_dir/moreen_rob.spef
-}
 sta::worst_slack_cmd max
 
 # REFERENCE REGISTERS
@@ -95,7 +104,7 @@ dict for {clock pin} $references {
 }
 
 # REFERENCE SLACKS
-write_slack_table [slack_table $corners] $work_dir/${mode}_slacks.txt
+write_slack_table [slack_table $corners] $work_dir/${mode}_[lindex $corners 0]_slacks.txt
 
 # STANDALONE CONSTRAINTS
 # The committed file is copied line by line. Its helper and the arrival variables go, and
@@ -183,4 +192,4 @@ foreach corner $corners {
   close $channel
   puts "wrote $file, $rewritten port delays as numbers"
 }
-puts "SDC PASS $mode: standalone constraints written for [join $corners { and }]"
+puts "standalone constraints of $mode written for [lindex $corners 0]"
