@@ -8,6 +8,28 @@ proc violation_count {file} {
   return $count
 }
 
+# GUIDES
+# The detailed router routes a net only along its global-route guides and passes over a net
+# with none without a word: eco 7 left 722 nets open that way. Every net with two pins or
+# more must have a guide before the detailed route starts.
+proc check_guides {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "check_guides: [llength $missing] nets have no global-route guide, such as [lrange $missing 0 4]"
+  }
+}
+
 # DETAILED ROUTE AND FILL
 # Signals run on M2 to M7, with M1 for pin access. A filler must match the implant of the
 # cells beside it, so decap and filler cells are listed in all three threshold voltages; an

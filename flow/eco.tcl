@@ -231,26 +231,15 @@ foreach step {func/slow/leaves func/slow/setup func/fast/hold func/slow/hold shi
   set input $output
 }
 
-# ROUTING OF THE CHANGED NETS
-# The incremental global route takes up the nets that changed in this session only, so each
-# net that a repair session touched is disconnected and connected again at one of its pins.
+# ROUTING OF THE REPAIRED LAYOUT
+# Nothing changed and no router violation: the routed database is kept.
+source flow/detail_route.tcl
 set channel [open $touched_file]
-set names [split [read $channel] "\n"]
+set names [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
 close $channel
-
-# Nets that the router left with a violation are routed again from new guides too.
 set route_drc $::env(BUILD_DIR)/reports/6_route_drc.rpt
-set drc_nets {}
-if {[file exists $route_drc]} {
-  set channel [open $route_drc]
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    lappend drc_nets [string map {\\ {}} $name]
-  }
-  close $channel
-}
-set names [lsearch -all -inline -not -exact [lsort -unique [concat $names $drc_nets]] ""]
 set corners {slow fast}
-if {[llength $names] == 0} {
+if {[llength $names] == 0 && [violation_count $route_drc] == 0} {
   set input_db $::env(BUILD_DIR)/6_eco_0.odb
   source flow/common.tcl
   write_db $build_dir/6_eco.odb
@@ -264,52 +253,23 @@ set input_db $::env(BUILD_DIR)/$input
 source flow/common.tcl
 set block [ord::get_db_block]
 
+# The ECO routes the whole repaired layout again, globally and in detail. Its detailed
+# router stopped in three rounds with DRT-1231 on the scan-enable pin of an SDFHx1 that the
+# repair had not touched and whose net kept its wire: eco 2 on route 6, eco 3 on route 7 and
+# eco 6 on route 8 (u_packer.buffer_group[12].data[105], at 70% of the first iteration). The
+# first two pins had their one preferred access point a few database units outside a
+# first-iteration tile, and taking up the nets of every such point got eco 4 through its first
+# iteration; the third pin's point lay 2,997 units inside its tile, but its shapes crossed
+# the tile's edge, and no rule on the pins' places has been shown to cover every case. The
+# first route, which routes every pin from nothing, never stopped there, and the ECO's route
+# already cost as much as a route from scratch. So every signal and clock wire is taken up.
+# The global route is made again in full: an incremental global route, started in a session
+# that had not routed, gave no guide to the nets that the repairs had made, and eco 7 left
+# 722 of them open (signoff 4, LVS).
 source flow/route_resources.tcl
 set_route_resources
-global_route -start_incremental
-set marked 0
-foreach name $names {
-  # The database keeps the escapes of bus indices that the router's report drops, and the
-  # report names a renamed net by its old name.
-  set net "NULL"
-  foreach candidate [list $name [regsub -all {[][]} $name {\\&}]] {
-    foreach suffix {"" _net} {
-      if {$net eq "NULL"} {
-        set net [$block findNet $candidate$suffix]
-      }
-    }
-  }
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[$net getWire] ne "NULL" && $name in $drc_nets} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  foreach iterm [$net getITerms] {
-    if {![[$iterm getInst] isDoNotTouch]} {
-      $iterm disconnect
-      $iterm connect $net
-      incr marked
-      break
-    }
-  }
-}
-global_route -end_incremental
-
-# EVERY WIRE TAKEN UP
-# The detailed router stopped in three ECO rounds with DRT-1231 on the scan-enable pin of an
-# SDFHx1 that the repair had not touched and whose net kept its wire: eco 2 on route 6, eco 3
-# on route 7 and eco 6 on route 8 (u_packer.buffer_group[12].data[105], at 70% of the first
-# iteration). The first two pins had their one preferred access point a few database units
-# outside a first-iteration tile (3 and 9 units), and taking up the nets of every such point
-# (about 3,000 nets) got eco 4 through its first iteration. The third pin's point lay 2,997
-# units inside its tile, but its shapes crossed the tile's edge by 32 units, so that rule did
-# not reach it, and no rule on the pins' places has been shown to cover every case. The
-# first route, which routes every pin from nothing, never stopped there, and the ECO's route
-# already cost as much as a route from scratch (eco 4: every tile visited, 32,882 violations
-# after the first iteration). So the ECO takes up the wire of every signal and clock net and
-# routes the whole layout again on the global routes, whose changed nets were routed again
-# above. The final stage's extraction is the first to time the new wires.
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $reports_dir/6_eco_congestion.rpt -verbose
 set taken_up 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -318,10 +278,9 @@ foreach net [$block getNets] {
   }
 }
 
-source flow/detail_route.tcl
+check_guides
 set drc_count [route_and_fill $reports_dir/6_eco_drc.rpt]
 set channel [open $summary_file a]
-puts $channel "nets routed again $marked of [llength $names]"
 puts $channel "nets whose wires were taken up before the detailed route $taken_up"
 puts $channel "detailed route violations $drc_count"
 close $channel
