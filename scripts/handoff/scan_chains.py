@@ -36,6 +36,16 @@ def read_netlist(path):
             else:
                 ports[name] = direction
 
+    # write_verilog joins a port to the net that drives it by an assign when the net keeps a
+    # name of its own (the gated scan outputs, scan_out_N_gated). Such a net is read as the
+    # port; any other assign stops the trace.
+    aliases = {}
+    for statement_text in re.findall(r"^\s*assign\s+([^;]*);", body, re.M):
+        alias = re.fullmatch(r"\s*(\\\S+\s|[\w$\[\].]+)\s*=\s*(\\\S+\s|[\w$\[\].]+)\s*", statement_text)
+        if not alias or plain(alias.group(1)) not in ports or "'" in alias.group(2):
+            sys.exit(f"SCAN FAIL an assign that this trace does not follow: assign {statement_text.strip()};")
+        aliases[plain(alias.group(2))] = plain(alias.group(1))
+
     instances = {}
     loads = defaultdict(list)
     drivers = {}
@@ -50,14 +60,13 @@ def read_netlist(path):
             if not net:
                 continue
             net = plain(net)
+            net = aliases.get(net, net)
             pins[pin] = net
             if pin in OUTPUT_PINS:
                 drivers[net] = (name, pin)
             else:
                 loads[net].append((name, pin))
         instances[name] = (cell, pins)
-    if re.search(r"^\s*assign\s", body, re.M):
-        sys.exit("SCAN FAIL the netlist has assign statements, which this trace does not follow")
     return ports, instances, loads, drivers
 
 
