@@ -104,11 +104,11 @@ Not made, with the reason:
 - Under a send-rule fault, heads are dropped for space like any other cell, since the one-word head reservation exists only in the credit accounting.
 - The weaknesses of the last routed layout (final 1) are fixed in the flow but not yet in a routed layout: the stock tree's 170 ps of skew and late gated leaves, hold left unrepaired after routing, `scan_out` driven from the chains in functional mode, the gate-level power-up failure, the M8 strap spacing, and the missing clock input buffers. Each is in `signoff/pending` with its figure until a routed layout shows it gone.
 - In `shift` clk_scan skips the divider flop and its buffer, so the rx, tx and ring trees landed 81 to 210 ps before the core tree (design review C1). The tree stage now delays clk_scan into those three muxes until the trees meet at SS within 7 ps (cts 8). The match is measured at SS with placement parasitics only; the own clock report runs in `func`.
-- In `shift` OpenSTA passes no rising edge through a clock gate whose test enable is 1, so the flow's shift timing and shift hold repair do not see the 7,168 gated registers (design review C2). Their scan links are timed in `func`, and sign-off times shift in full.
+- Until this round, OpenSTA passed no rising edge in `shift` through a clock gate whose test enable is 1, so the flow's shift timing and shift hold repair did not see the 7,168 gated registers (design review C2), and signoff 3 found a shift hold miss behind one. The flow now reads the sequential libraries with the gates' enable condition dropped from their CLK to GCLK arcs, as sign-off reads them (flow/liberty.tcl). The clk_scan match at the tree still leaves the gated registers out of its means and has not been measured with them.
 - The scan re-stitch after the tree stops if a chain would change its clock root (flow/scan.tcl), but that stop has not been seen to fire on a bad input.
 - The packer's beat select (`u_packer.send_beat`) drives the mux of all 1,024 packet data bits and limits the clk_core to clk_tx paths. Placement cannot shorten it; a duplicated select would need an RTL change.
 - The scan inputs miss hold by about 77 ps before repair, since each chain now starts at its latest leaf. Hold repair must take them.
-- The ECO stage has not yet been seen to finish on a routed layout. Its detailed route stopped twice with DRT-1231 on a pin whose one access point lies a few database units outside a router tile; it now takes up the nets of all such pins first (about 3,000 on route 7), which got eco 4 through the first iteration, but later iterations, whose tiles are shifted, were not seen, and pins at horizontal tile edges are not taken up. Its route visits every tile and costs about as much as route 7 (32,882 violations after the first iteration), so the ECO is not the small reroute of changed nets that the plan asks for.
+- The ECO does not reroute only what it changed. Its detailed route stopped three times with DRT-1231 on the scan-enable pin of an SDFHx1 whose net kept its wire (eco 2, eco 3, eco 6); a rule taking up the nets of pins whose access point lies at a router tile edge covered the first two but not the third, whose shapes cross the edge. The ECO now takes up every signal and clock wire and routes the whole layout again on its global routes, at the cost of a detailed route from scratch (about two hours). Its repair sessions time the nets they change on placement estimates, and nothing times the ECO's own route before the final stage.
 - At global route 79 pins (groute 9) stay over the 320 ps slew limit, up to 573 ps: the lane data nets into the OA222 muxes in the pin channels, routed up to 2.7 times their Manhattan length through the channel-mouth zones (net12513: 234 um for about 86 um, behind a BUFx2). Design repair at global route sized them on their estimate before the incremental route lengthened them; a second repair pass after that route has not been tried.
 - Clock nets are not held to M5 to M7 at global route (design review R13): the leaf and gate nets run mostly on M2 and M3, and two upper tree nets have length on M2 and M4.
 - Two M4 spacing violations at the SRAM edges of banks 0 and 7 stayed through 22 router iterations in route 1. Their cause (abutting banks) is fixed in the floorplan by a gap of one M4 pitch, but no routed layout shows it yet. The first fix, a gap of one row, put the lower banks' pins off the M4 tracks and was one of the causes of routes 2 and 3 failing; the floorplan check now tests every macro pin against the tracks.
