@@ -496,3 +496,43 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - routing and DRC met
      - SIGNOFF FAIL: setup, shift hold, data slew (615 pins at SS), clock pin slew (14 pins), a stale crossing entry and the record; 19 groups passed
      - 12_south_spine_and_eco_tile_edges.rst
+   * - cts 12
+     - 71b4953
+     - scratch tree stage from place 4's database with the leaf groups cut at macros (4 threads, own build folder)
+     - +6.7 ps after repair (placement parasitics)
+     - 0
+     - not repaired in the main session (hold sessions run as in the stage)
+     - n/a
+     - n/a
+     - 301 core and 111 rx leaves; no buffer leaf across a macro
+     - 13_flow_timing_views_and_eco_6.rst
+   * - eco 6
+     - 71b4953
+     - ECO on route 8 with the split leaves, repeaters and margins; its detailed route stopped by DRT-1231 at 70% of the first iteration
+     - +10.1 ps after the setup session
+     - 0
+     - shift FF -14.7 ps (2) before repair, +6.6 ps after (4 cells)
+     - n/a
+     - not reached
+     - 722 cells; 615 slew pins before design repair, 180 after, 99 repeaters
+     - 13_flow_timing_views_and_eco_6.rst
+   * - eco 7
+     - 71b4953
+     - ECO on route 8 with every wire taken up and the detailed route of the whole layout
+     - +10.1 ps after the setup session (estimates)
+     - 0
+     - FF +5.8 ps (1 cell), shift FF +5.8 ps (4 cells)
+     - n/a
+     - 0 after its route (58,833 after iteration 0, 1 h 38 min); 722 new nets had no guide and stayed unrouted
+     - 722 cells
+     - 13_flow_timing_views_and_eco_6.rst
+   * - final 9, signoff 4
+     - 71b4953
+     - final stage from eco 7, then ``signoff run --record``, ended for lack of memory before its verdict (nothing recorded)
+     - -71.2 ps, 61 endpoints (722 nets unrouted)
+     - -1.18 ns
+     - func met at SS, TT and FF; shift -10.3 ps at FF on one scan input
+     - n/a
+     - DRC met; LVS 722 nets open; routing not reached
+     - 30 slew pins at SS, clock pin slew 63.1 ps (1 pin); hand-off views all read back but the scan trace (fixed since)
+     - 13_flow_timing_views_and_eco_6.rst

@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the routed layout of route 8 (final 8, runs/12_south_spine_and_eco_tile_edges.rst; signal metals M1 to M7 of the final GDS, made by `make layout-picture`; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The last routed layout with a final database (final 1, netlist of commit a2a3cc0) reads SIGNOFF FAIL in signoff 1 and SIGNOFF OPEN with every miss listed in signoff 2. Its misses have been fixed at their causes in the flow (runs/07 to runs/11), and the new netlist (71b4953) routes to a handful of router violations (routes 6 and 7). On both routes the core clock came out over its 350 ps insertion limit at SS, because the global router took the first level of the core H, drawn through the middle of the core, round through the south over 239 to 303 um: the bank data fills M6 there (runs/12_south_spine_and_eco_tile_edges.rst). The tree's horizontal levels now run along the south edge, where M6 is free, with a riser up each column; on the guides of its global route (groute 9) every clock target is met with at least 10 ps to spare at SS and FF (clk_core 331.5 ps at SS), and the global-route stage now checks that before any detailed route. Its detailed route (route 8) ended with no router violation after 7 iterations in 1 h 58 min, and on its routed extraction every clock target is met at SS and FF (clk_core insertion 318.3 ps at SS, crossing pairs within -32.3 to +26.5 ps). Setup misses by 147.7 ps at SS before the ECO, whose repair sessions take it to +0.1 ps. The ECO round had twice stopped in its detailed route with a router error on a pin at a router tile edge; with such nets taken up first it got through the first iteration on route 7 (eco 4), but its route costs as much as a detailed route from scratch, and it has not yet been seen to finish. So no final database of the new netlist exists, and `signoff/pending` still lists the misses of final 1 with what each fix awaits.
+**Status: not signed off.** The new netlist (71b4953) routes cleanly with the south-spine core tree (route 8), and on its routed extraction every clock target is met at SS and FF. Signoff 3 on route 8 without the ECO read SIGNOFF FAIL on setup (-147.7 ps at SS), one shift hold input, data slew and clock-pin slew (runs/12_south_spine_and_eco_tile_edges.rst). This round found why the flow had not seen the shift hold miss (its libraries left the registers behind clock gates untimed in shift, and its sessions read the constraints before the parasitics, unlike sign-off), split the clock leaves that crossed the descriptor RAM, gave the ECO repeaters for the slow nets, and made the ECO route the whole layout again, since its partial reroute stopped a third time on a router error (runs/13_flow_timing_views_and_eco_6.rst). Final 9, made after that ECO (eco 7), left 722 of the ECO's new nets without a global-route guide and so unrouted; sign-off on it (signoff 4) was ended for lack of memory before its verdict, and reported, besides those opens, setup at -71.2 ps on 61 endpoints, one shift hold input at -10.3 ps at FF, 30 slew pins and one clock pin at 63.1 ps. The ECO now routes every net it makes, and every detailed route checks that each net has a guide; that ECO round (eco 8) has not been signed off. `signoff/pending` lists each open item with its figure.
 
 ## RTL freeze
 
