@@ -14,7 +14,7 @@ The RTL was frozen at commit a2a3cc0. After the freeze an RTL change needs a rea
 
 ## Targets and results
 
-Figures come from the runs named in runs/README.rst: "place 3" is the placement of the frozen netlist, "cts 5" and "groute 1" its clock tree and global route, "signoff 1" the whole `signoff run` on the routed layout (final 1, from route 1 with no ECO), "own 1" the project's own checks of `make signoff` on the same layout (its steps run with `SIGNOFF_STEPS` leaving out `signoff-run`, since signoff 1 was started by hand with `--record`), and "bench" the sign-off bench run at the commit that carries this README. "route 8" is the detailed route of the new netlist with the south spine, timed on its routed extraction by the own clock report, and "signoff 3" the whole `signoff run` on final 8, which was made from route 8 without the ECO round (runs/12_south_spine_and_eco_tile_edges.rst); the rows still naming signoff 1 or own 1 were not measured again on final 8.
+Figures come from the runs named in runs/README.rst: "place 3" is the placement of the frozen netlist, "cts 5" and "groute 1" its clock tree and global route, "signoff 1" the whole `signoff run` on the routed layout (final 1, from route 1 with no ECO), "own 1" the project's own checks of `make signoff` on the same layout (its steps run with `SIGNOFF_STEPS` leaving out `signoff-run`, since signoff 1 was started by hand with `--record`), and "bench" the sign-off bench run at the commit that carries this README. "route 8" is the detailed route of the new netlist with the south spine, timed on its routed extraction by the own clock report, and "signoff 3" the whole `signoff run` on final 8, which was made from route 8 without the ECO round (runs/12_south_spine_and_eco_tile_edges.rst); the rows still naming signoff 1 or own 1 were not measured again on final 8. Signoff 4's figures on final 9 are in runs/13_flow_timing_views_and_eco_6.rst and `signoff/pending`; they are not entered here, because 722 of final 9's nets were unrouted and sign-off ended before its verdict.
 
 | target (specification) | limit | measured | run | status |
 |---|---|---|---|---|
@@ -109,7 +109,7 @@ Not made, with the reason:
 - The packer's beat select (`u_packer.send_beat`) drives the mux of all 1,024 packet data bits and limits the clk_core to clk_tx paths. Placement cannot shorten it; a duplicated select would need an RTL change.
 - The scan inputs miss hold by about 77 ps before repair, since each chain now starts at its latest leaf. Hold repair must take them.
 - The ECO does not reroute only what it changed. Its detailed route stopped three times with DRT-1231 on the scan-enable pin of an SDFHx1 whose net kept its wire (eco 2, eco 3, eco 6); a rule taking up the nets of pins whose access point lies at a router tile edge covered the first two but not the third, whose shapes cross the edge. The ECO now takes up every signal and clock wire and routes the whole layout again on its global routes, at the cost of a detailed route from scratch (about two hours). Its repair sessions time the nets they change on placement estimates, and nothing times the ECO's own route before the final stage.
-- At global route 79 pins (groute 9) stay over the 320 ps slew limit, up to 573 ps: the lane data nets into the OA222 muxes in the pin channels, routed up to 2.7 times their Manhattan length through the channel-mouth zones (net12513: 234 um for about 86 um, behind a BUFx2). Design repair at global route sized them on their estimate before the incremental route lengthened them; a second repair pass after that route has not been tried.
+- The lane data nets into the OA222 muxes of the pin channels are routed up to 2.7 times their Manhattan length past the channel-mouth zones (net12513: 234 um for about 86 um, behind a BUFx2), so their slew on the routed extraction runs far past the estimate that design repair works from. The ECO's design repair with 20% margins and one midpoint repeater a net took signoff 3's 615 pins at SS to 30 in signoff 4, but the worst repeater input still sees 616 ps. The detours themselves, and the same long wires on the gather paths that miss setup, are not yet fixed at their cause.
 - Clock nets are not held to M5 to M7 at global route (design review R13): the leaf and gate nets run mostly on M2 and M3, and two upper tree nets have length on M2 and M4.
 - Two M4 spacing violations at the SRAM edges of banks 0 and 7 stayed through 22 router iterations in route 1. Their cause (abutting banks) is fixed in the floorplan by a gap of one M4 pitch, but no routed layout shows it yet. The first fix, a gap of one row, put the lower banks' pins off the M4 tracks and was one of the causes of routes 2 and 3 failing; the floorplan check now tests every macro pin against the tracks.
 - On route 6 the crossings from the lane registers to the side banks' write registers miss setup by up to 172.4 ps at SS on the routed extraction, 107 ps worse than at global route. The lane registers stand under the middle of the north row, 130 to 150 um from banks 0, 1, 6 and 7. The ECO's setup repair takes them to +0.1 ps with 52 cells and cell swaps, so the margin there rests on the ECO. Three copies of the lane registers near their banks were tried and dropped for their wire (runs/11_tree_net_names_and_eco_6.rst).
@@ -117,7 +117,7 @@ Not made, with the reason:
 - The single cuts at the foot of the supply stacks are made by the route stage (flow/thin_stacks.tcl), after placement and global route have seen two-cut blockage on M3. The thinned grid was checked with the kit's deck in four 20 um windows only, before `signoff run` checks the whole routed layout.
 - Routes 6 and 7 routed the first arms of the old core H 303 and 238 um long for about 95 um between their ends, because M6 through the middle of the core is full of bank data; the clock report's own global route, run without the stage's channel-mouth zones, had not shown it (runs/12_south_spine_and_eco_tile_edges.rst). The new tree keeps its horizontal levels at the south edge, but no routed layout of it has been timed yet, and how far a tree without a detour moves from its global-route estimate in routing is not known.
 - The router's violation report lists fewer markers than its own count (34,501 against 45,986 on groute 5); the difference was not looked into.
-- Design review L1 to L4 (ring clk_scan match at FF, shift hold buffers on fabric inputs, rx taps at the ends of the size steps, leaves over 24 pins) are open in the flow.
+- Design review L1 to L3 (ring clk_scan match at FF, shift hold buffers on fabric inputs, rx taps at the ends of the size steps) are open in the flow. L4 is partly taken: leaves are now cut at macros, in the tree script and by the ECO, but leaves over 24 pins are not checked.
 - The routed picture's SRAMs are empty outlines: the kit has no layout for them.
 
 ## Tools
