@@ -311,3 +311,43 @@ After route 7 the two horizontal levels of the core H were moved from the middle
      - low
      - Open. The global router applies the clock layer range only to clock nets that reach no register clock pin, so leaf and gate-copy nets route on the signal layers by the router's design; that explains most of the length, and the documents now overstate the rule for those nets. It does not explain the two upper nets, which drive only buffers (``rx_trunk_2_net`` feeds the nine rx taps); why they have M2 and M4 length was not found.
      - a count of clock guides by layer at global route
+
+Review of the flow's timing views, the ECO's repairs and the leaf cut at macros
+-------------------------------------------------------------------------------
+
+After signoff 3, the flow was changed to read the sequential libraries as sign-off does (the clock gates' enable condition dropped from their CLK to GCLK arcs), to read parasitics before constraints in every timing session and in the hand-off, and to time each corner alone in the final stage. The ECO was given leaf splitting at macros, an estimate before the routed extraction, an extraction without the nets changed by earlier sessions, design repair with margins and midpoint repeaters, a setup margin, and a global and detailed route of the whole layout; the tree script cuts leaf groups at macros (runs/13_flow_timing_views_and_eco_6.rst). These changes were given with the requirements to a reviewer who had no part in them. The reviewer worked cases in read-only sessions on route 8, the repair sessions of eco 7 (``6_eco_0`` to ``6_eco_6``) and the scratch tree of cts 12, and reported five faults (R14 to R18). The library conversion (one condition on each gate's CLK to GCLK delay arc, ten a library, nothing else; in func no arc is disabled by it, and unclocked registers are the same with the kit's libraries and the copies), the read order (the hand-off SPEF equals sign-off's at every corner), the SPEF filter (1,042 of 1,764 changed nets in the extraction, equal to the count it dropped, no clash once escapes are removed), the leaf split (every moved pin on the far side, copies outside macros, tied and kept, arrivals within 1 to 7 ps of their leaves), the repeaters (none on a port, clock, scan-enable or kept net), the ECO's global route (no overflow, every net guided, no upper tree net over the stage's length gate) and the tree cut (no leaf across a macro in cts 12, four in cts 11) were worked through with no fault found. Not judged: eco 8's route, the reference registers that sign-off picks against the flow's on one layout, a split of a clock-gate leaf, crossing skew after the split on routed parasitics, and the clk_scan match with gated registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R14
+     - The ECO's list of changed nets counts only cells that are new, moved or resized, while its setup repair may also remove buffers and swap pins. On a scratch copy of ``6_eco_0.odb``, ``remove_buffers`` on ``place10512`` left net ``_016071_`` (3 pins) with its routed wire, and the list had no net. Later sessions would read that net's old extraction, and a round whose only changes are removals or swaps would keep the routed database. Eco 7 removed and swapped nothing.
+     - medium
+     - Fixed in the flow after eco 8: the ECO's setup repair runs with ``-skip_buffer_removal -skip_pin_swap``.
+     - the setup session's log (no UnbufferMove or SwapPinsMove); a scratch removal must show in the list
+   * - R15
+     - 31 of the 99 repeater midpoints of eco 7 fall inside a macro (4 in bank 2, 9 in bank 3, 10 in bank 4, 8 in the descriptor RAM), and legalization moved them 3.0 to 17.1 um to the macro's edge. ``slew_repeater_80`` on ``_046726_`` was placed 10.6 um from its driver and at least 40 um from its load, so the long half stays unbuffered.
+     - medium
+     - Partly taken after eco 8: the repeater takes the point of the driver-to-loads line nearest its middle that lies 2 um or more outside every macro, and the summary counts nets with no such point. Where a macro covers the middle of the line one half still runs over it: for ``slew_repeater_80`` the point is a fifth of the way, 10 um from the driver (scratch session on ``6_eco_6.odb``). A repeater each side of the macro was not tried.
+     - count of repeater points inside a macro, zero; slew of the repeated nets on the final extraction
+   * - R16
+     - The macro cut after merging leaves leaves of one register: in cts 12 ``rx_leaf_75``, ``rx_leaf_76`` and ``rx_leaf_80`` drive one register each (``u_receive.carry[3]``, ``[15]`` and ``[118]``), and two more drive 5, under the merge threshold of 6; 11 single-load tree drivers against 8 in cts 11. Three of the ECO's four splits make one-pin copies of the same registers, although an existing rx leaf stands 6 to 11 um away on their side. Skew is not broken on estimates.
+     - low
+     - Fixed in the tree script: groups are cut at macros first, and a small group then joins only a partner that stays on one side of every macro (scratch tree cts 13: no leaf under 6 pins). Open in the ECO: a copy keeps the leaf's input and so its arrival, where moving a pin to another leaf changes its arrival by the difference between the two leaves, so the copy was kept.
+     - ``make check-leaves`` (scripts/check_leaves.tcl) lists leaves under 6 pins; on cts 13 none
+   * - R17
+     - Leaves over 24 pins remain, as in cts 11: ``rx_leaf_8`` 29 pins, ``core_leaf_260`` 27, ``rx_leaf_45`` 26 and three of 25 in cts 12, against the tree settings' 24. ``merge_small_groups`` merges without checking the partner's size.
+     - low
+     - Fixed in the tree script: a small group joins only a partner with room left, and stays alone otherwise (cts 13: 960 leaves of 6 to 24 pins).
+     - ``make check-leaves`` fails on a leaf over 24 pins or across a macro: it fails on cts 11 (11 leaves over 24, 4 across the descriptor RAM) and on a copy with one leaf's pins moved onto its neighbour (``check-leaves-fault``), and passes on cts 13
+   * - R18
+     - The ECO's sessions estimate parasitics once, before the constraints, so the nets of the split leaves, which the filtered extraction leaves out, are estimated with the signal wire model rather than the clock model, against the rule that the tree stage's hold sessions follow.
+     - low
+     - Fixed in the flow after eco 8: the sessions estimate again after the constraints and read the filtered extraction again.
+     - arrivals at the registers of the split leaves in the sessions' timing

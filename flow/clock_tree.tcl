@@ -183,14 +183,18 @@ proc leaf_groups {items} {
   return $groups
 }
 
-# A group of fewer than a quarter of leaf_size joins the nearest other group, since no
-# driver is weak enough to hold back a few registers as long as a full group.
+# A group of fewer than a quarter of leaf_size joins the nearest other group that has room
+# for it and does not then lie on both sides of a macro, since no driver is weak enough to
+# hold back a few registers as long as a full group. A small group with no such partner
+# stays alone (design review R16 and R17).
 proc merge_small_groups {groups} {
   global leaf_size
+  set alone {}
   while {[llength $groups] > 1} {
     set small -1
     for {set i 0} {$i < [llength $groups]} {incr i} {
-      if {[llength [lindex $groups $i]] < $leaf_size / 4} {
+      set group [lindex $groups $i]
+      if {[llength $group] < $leaf_size / 4 && [lsearch -exact $alone $group] < 0} {
         set small $i
         break
       }
@@ -198,17 +202,29 @@ proc merge_small_groups {groups} {
     if {$small < 0} {
       break
     }
-    lassign [centroid [lindex $groups $small]] x y
+    set group [lindex $groups $small]
+    lassign [centroid $group] x y
     set nearest -1
     for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [centroid [lindex $groups $i]] group_x group_y
+      set partner [lindex $groups $i]
+      if {$i == $small || [llength $partner] + [llength $group] > $leaf_size} {
+        continue
+      }
+      if {[llength [split_at_macros [concat $partner $group]]] > 1} {
+        continue
+      }
+      lassign [centroid $partner] group_x group_y
       set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
-      if {$i != $small && ($nearest < 0 || $distance < $nearest_distance)} {
+      if {$nearest < 0 || $distance < $nearest_distance} {
         set nearest $i
         set nearest_distance $distance
       }
     }
-    lset groups $nearest [concat [lindex $groups $nearest] [lindex $groups $small]]
+    if {$nearest < 0} {
+      lappend alone $group
+      continue
+    }
+    lset groups $nearest [concat [lindex $groups $nearest] $group]
     set groups [lreplace $groups $small $small]
   }
   return $groups
@@ -236,16 +252,16 @@ proc gated_pins {gate} {
 # the groups of a tap are shared out over branch buffers of at most branch_size groups, so
 # that a tap drives a few branch buffers however dense its part of the block is.
 #
-# A group is then cut at any macro that it lies on both sides of (design review L4): on
-# route 8, four leaves (rx_leaf_69 with 17 pins among them) reached registers on both sides
-# of the descriptor RAM, which is 8.4 um wide and so fits inside one group's span, and 14
-# of their clock pins were over the slew limit at TT in signoff 3.
+# A group is cut at any macro that it lies on both sides of before small groups are merged
+# (design review L4): on route 8, four leaves (rx_leaf_69 with 17 pins among them) reached
+# registers on both sides of the descriptor RAM, which is 8.4 um wide and so fits inside one
+# group's span, and 14 of their clock pins were over the slew limit at TT in signoff 3.
 proc local_groups {items} {
   set groups {}
-  foreach group [merge_small_groups [leaf_groups $items]] {
+  foreach group [leaf_groups $items] {
     set groups [concat $groups [split_at_macros $group]]
   }
-  return $groups
+  return [merge_small_groups $groups]
 }
 
 proc make_groups {registers gates} {

@@ -1,4 +1,4 @@
-.PHONY: check-vt check-vt-fault check-outline check-outline-fault clock-report-file signoff signoff-run
+.PHONY: check-vt check-vt-fault check-outline check-outline-fault check-leaves check-leaves-fault clock-report-file signoff signoff-run
 
 OWN_CHECKS_DIR := build/ownchecks
 FINAL_DB := $(BUILD_DIR)/6_final.odb
@@ -36,6 +36,22 @@ check-outline-fault: $(OUTLINE_DB) $(FLOORPLAN_DB)
 	! OUTLINE_DB=$(OWN_CHECKS_DIR)/outline_damaged.odb FLOORPLAN_DB=$(FLOORPLAN_DB) \
 		$(OPENROAD) scripts/check_outline.tcl > $(OWN_CHECKS_DIR)/check_outline_fault.log 2>&1
 	grep -q '^OUTLINE FAIL aspect_ratio, start_utilization' $(OWN_CHECKS_DIR)/check_outline_fault.log
+
+# CLOCK TREE LEAVES
+LEAVES_DB ?= $(FINAL_DB)
+
+check-leaves: $(LEAVES_DB)
+	mkdir -p $(OWN_CHECKS_DIR)
+	CHECK_LEAVES_DB=$(LEAVES_DB) $(OPENROAD) scripts/check_leaves.tcl 2>&1 | tee $(OWN_CHECKS_DIR)/check_leaves.log
+
+# The check must fail on a copy in which one leaf buffer takes over its neighbour's pins.
+check-leaves-fault: $(LEAVES_DB)
+	mkdir -p $(OWN_CHECKS_DIR)
+	DAMAGE_INPUT=$(LEAVES_DB) DAMAGE_OUTPUT=$(OWN_CHECKS_DIR)/leaves_damaged.odb \
+		$(OPENROAD) tests/faults/leaves_merged.tcl > $(OWN_CHECKS_DIR)/leaves_damage.log 2>&1
+	! CHECK_LEAVES_DB=$(OWN_CHECKS_DIR)/leaves_damaged.odb $(OPENROAD) scripts/check_leaves.tcl \
+		> $(OWN_CHECKS_DIR)/check_leaves_fault.log 2>&1
+	grep -q '^LEAVES FAIL .* clock pins, over 24' $(OWN_CHECKS_DIR)/check_leaves_fault.log
 
 # CLOCK REPORT FOR HAND-OFF
 # Both corners are run even if the first misses a target, and the old reports are removed
@@ -78,11 +94,11 @@ signoff-run:
 # any did. The steps are run through STEP_MAKE rather than a literal $(MAKE), so that
 # make -n lists them in order without running them.
 SIGNOFF_STEPS := signoff-run four-state four-state-fault bench-faults scan-shift scan-shift-fault clock-report-file \
-	check-vt check-vt-fault check-outline check-outline-fault check-floorplan check-floorplan-fault \
-	handoff handoff-fault
+	check-vt check-vt-fault check-outline check-outline-fault check-leaves check-leaves-fault \
+	check-floorplan check-floorplan-fault handoff handoff-fault
 STEPS_DIR := build/signoff/steps
 STEP_MAKE = $(MAKE) --no-print-directory SCAN_DB=$(FINAL_DB)
-STEP_LINE := ^(SIGNOFF|VT|OUTLINE|FOUR-STATE|SCAN|BENCH FAULTS) [A-Z]|^floorplan check:|^[0-9]+ targets missed|^every target met|^handoff-[a-z-]+ +FAIL|^handoff-fault:
+STEP_LINE := ^(SIGNOFF|VT|OUTLINE|LEAVES|FOUR-STATE|SCAN|BENCH FAULTS) [A-Z]|^floorplan check:|^[0-9]+ targets missed|^every target met|^handoff-[a-z-]+ +FAIL|^handoff-fault:
 
 define signoff_step
 	if $(STEP_MAKE) $(1) 2>&1 | tee $(STEPS_DIR)/$(1).log; then result=PASS; else result=FAIL; fi; \

@@ -146,3 +146,17 @@ Hand-off on final 9
 -------------------
 
 ``make handoff THREADS=4`` on final 9, the standalone constraints now derived one corner a session in sign-off's order: every step passed but the scan trace, which stopped at the ``assign`` statements that join each gated chain end (``scan_out_N_gated``) to its port. The trace now reads such an assign as the port (any other assign still stops it); run by hand on final 9's netlist it traced 32 chains of 297 to 533 flops, 16,167 in all, and the planted swap in chain 3 still failed. The four standalone constraint read-backs each reproduced their 26 slacks within 0.001 ps, and the own clock report met every target at SS and FF (with the four split leaves' nets unrouted).
+
+Leaf sizes: cts 13
+------------------
+
+Design review R16 and R17 found that the cut at macros, made after the merge of small groups, left leaves of one register, and that the merge could push a leaf over 24 pins. The tree script now cuts first and merges a small group only into a partner that has room and stays on one side of every macro (flow/clock_tree.tcl, ``merge_small_groups``). A new own check, ``make check-leaves`` (scripts/check_leaves.tcl), fails on a leaf over 24 pins or across a macro and lists leaves under 6 pins. Scratch tree runs from place 4's database (4 threads, build folders of their own):
+
+.. code-block:: text
+
+                         leaves   clock pins a leaf   under 6   over 24   across a macro   SS setup after repair
+   cts 11 (route 8)      958      6 to 30             0         11        4                +16.6 ps
+   cts 12 (cut after)    962      1 to 30             5         11        0                +6.7 ps
+   cts 13 (cut first)    960      6 to 24             0         0         0                +16.6 ps
+
+``check-leaves`` fails on cts 11 (15 leaves) and on a copy of cts 13 with one leaf buffer's pins moved onto its neighbour (``check-leaves-fault``: 48 pins), and passes on cts 13. No global route or routed layout has this tree yet.

@@ -536,3 +536,13 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - DRC met; LVS 722 nets open; routing not reached
      - 30 slew pins at SS, clock pin slew 63.1 ps (1 pin); hand-off views all read back but the scan trace (fixed since)
      - 13_flow_timing_views_and_eco_6.rst
+   * - cts 13
+     - 71b4953
+     - scratch tree stage from place 4's database with leaf groups cut at macros before a merge that keeps sides and the 24-pin limit (4 threads, own build folder)
+     - +16.6 ps after repair (placement parasitics)
+     - 0
+     - not repaired in the main session (hold sessions run as in the stage)
+     - n/a
+     - n/a
+     - 960 leaves of 6 to 24 pins, none across a macro (check-leaves passes; cts 11 fails it on 15 leaves)
+     - 13_flow_timing_views_and_eco_6.rst

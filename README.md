@@ -83,6 +83,7 @@ The placement picture colours the flops by clock tree: the two rx lane blocks st
 | bench reset checks | `bench-faults` | each reset check of the bench fails on the RTL fault it is written for (13 runs on 7 patched copies, about 7 minutes) | the patches themselves, in tests/faults/bench |
 | scan shift | `scan-shift` | a pattern shifted through all 32 chains of the netlist written from the database; every bit comes out in order | `scan-shift-fault`: two flops of chain 3 swapped |
 | clock report | `clock-report-file` | insertion from the clk_core port per clock (350 ps clk_core, 420 ps clk_rx and clk_tx), skew within each domain and at every clk_core to clk_rx and clk_core to clk_tx register pair (80 ps), at SS and FF in func; the hand-off file `build/flow/reports/clock_report.txt` | none planted: it fails on a missed target, as it did on the routed layout's five misses at SS and two at FF (own 1) |
+| clock tree leaves | `check-leaves` | every leaf buffer or clock-gate copy drives at most 24 clock pins and reaches registers on one side of each macro only; leaves under 6 pins are listed | `check-leaves-fault`: one leaf buffer takes over its neighbour's pins |
 | SLVT share | `check-vt` | SLVT at most 28% of standard cells (tap, fill and decap cells and macros left out) | `check-vt-fault`: three in ten RVT and LVT cells moved to SLVT |
 | outline and utilization | `check-outline` | aspect 2:1 within 5%, starting utilization 53% within 3 points, cells at most 1.5 times the locked planned size | `check-outline-fault`: die and core half as tall again |
 | floorplan and scan chains | `check-floorplan` | utilization at the floorplan and after placement, bank and SRAM places and orientations, every macro pin on the M4 tracks, keep-outs, pin edges, each of the 32 chains traced from scan_in to scan_out within one clock domain and within 10% of an even share, routing layer settings | `check-floorplan-fault`: one bank moved 10 um (off the M4 tracks), one turned |
@@ -117,7 +118,7 @@ Not made, with the reason:
 - The single cuts at the foot of the supply stacks are made by the route stage (flow/thin_stacks.tcl), after placement and global route have seen two-cut blockage on M3. The thinned grid was checked with the kit's deck in four 20 um windows only, before `signoff run` checks the whole routed layout.
 - Routes 6 and 7 routed the first arms of the old core H 303 and 238 um long for about 95 um between their ends, because M6 through the middle of the core is full of bank data; the clock report's own global route, run without the stage's channel-mouth zones, had not shown it (runs/12_south_spine_and_eco_tile_edges.rst). The new tree keeps its horizontal levels at the south edge, but no routed layout of it has been timed yet, and how far a tree without a detour moves from its global-route estimate in routing is not known.
 - The router's violation report lists fewer markers than its own count (34,501 against 45,986 on groute 5); the difference was not looked into.
-- Design review L1 to L3 (ring clk_scan match at FF, shift hold buffers on fabric inputs, rx taps at the ends of the size steps) are open in the flow. L4 is partly taken: leaves are now cut at macros, in the tree script and by the ECO, but leaves over 24 pins are not checked.
+- Design review L1 to L3 (ring clk_scan match at FF, shift hold buffers on fabric inputs, rx taps at the ends of the size steps) are open in the flow. L4, R16 and R17 are fixed in the tree script (cts 13, a scratch tree run: 960 leaves of 6 to 24 pins, none across a macro), but no routed layout has that tree yet; the ECO's leaf split still makes copies of one to five pins.
 - The routed picture's SRAMs are empty outlines: the kit has no layout for them.
 
 ## Tools
