@@ -21,7 +21,17 @@ proc repeat_slow_nets {buffer report} {
   }
   close $channel
   set master [[ord::get_db] findMaster $buffer]
+  set margin [ord::microns_to_dbu 2.0]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
   set count 0
+  set inside 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
@@ -41,8 +51,25 @@ proc repeat_slow_nets {buffer report} {
     if {![llength $driver] || ![llength $loads]} {
       continue
     }
-    set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]) / 2}]
-    set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]) / 2}]
+    # The point of the line from the driver to the loads' centroid nearest its middle that
+    # lies outside every macro: 31 of eco 7's 99 midpoints fell inside one, and legalization
+    # then left the repeater at the macro's edge next to its driver (design review R15).
+    set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+    set x ""
+    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9} {
+      set point_x [expr {round([lindex $driver 0] + $share * ($load_x - [lindex $driver 0]))}]
+      set point_y [expr {round([lindex $driver 1] + $share * ($load_y - [lindex $driver 1]))}]
+      if {![inside_macro $macros $point_x $point_y]} {
+        set x $point_x
+        set y $point_y
+        break
+      }
+    }
+    if {$x eq ""} {
+      incr inside
+      continue
+    }
     set inst [odb::dbInst_create $block $master slew_repeater_$count]
     set output [odb::dbNet_create $block slew_repeater_${count}_net]
     foreach load $loads {
@@ -55,7 +82,17 @@ proc repeat_slow_nets {buffer report} {
     $inst setPlacementStatus PLACED
     incr count
   }
-  return $count
+  return [list $count $inside]
+}
+
+proc inside_macro {macros x y} {
+  foreach box $macros {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # NET NAMES
@@ -112,15 +149,18 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   # reading the whole extraction, put the same layout at -91.7 ps on 181 endpoints. The
   # sessions therefore read a copy without the nets in the touched list (flow/spef_without.awk),
   # and those keep their placement estimates.
+  set session_spef $spef
   if {[file exists $touched_file] && [file size $touched_file] > 0} {
     set session_spef $::env(BUILD_DIR)/6_eco_session.spef
     exec awk -f flow/spef_without.awk $touched_file $spef > $session_spef 2> $session_spef.count
-    read_spef $session_spef
-  } else {
-    read_spef $spef
   }
+  read_spef $session_spef
   read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
   set_propagated_clock [all_clocks]
+  # Clock nets take their own wire model only once the clocks exist, so the changed nets are
+  # estimated again and the extraction read again over them (design review R18).
+  estimate_parasitics -placement
+  read_spef $session_spef
   source flow/timing_summary.tcl
   timing_summary $summary_file "$mode $corner before $kind repair" $corner
 
@@ -159,9 +199,13 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
       set channel [open $summary_file a]
       puts $channel [format "%s %s design repair: pins over the slew limit %d before, %d after; over the capacitance limit %d before, %d after" \
                        $mode $corner {*}[lmap i {0 2 1 3} {lindex $electrical $i}]]
-      puts $channel "$mode $corner repeaters on nets still over the slew limit: $repeated"
+      puts $channel "$mode $corner repeaters on nets still over the slew limit: [lindex $repeated 0], nets left without one (every point of the line inside a macro): [lindex $repeated 1]"
       close $channel
-      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
+      # The list of changed nets is taken from new, moved and resized cells, so setup repair
+      # neither removes buffers nor swaps pins, whose nets that list would miss (design
+      # review R14).
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap
     }
   }
   # A resized cell may no longer fit where it stands, so it is free to move.
@@ -263,9 +307,10 @@ set block [ord::get_db_block]
 # the tile's edge, and no rule on the pins' places has been shown to cover every case. The
 # first route, which routes every pin from nothing, never stopped there, and the ECO's route
 # already cost as much as a route from scratch. So every signal and clock wire is taken up.
-# The global route is made again in full: an incremental global route, started in a session
-# that had not routed, gave no guide to the nets that the repairs had made, and eco 7 left
-# 722 of them open (signoff 4, LVS).
+# global_route routes every net without a wire, which here are the nets that the repairs
+# changed (1,764 in eco 8); the others keep their guides. An incremental global route,
+# started in a session that had not routed, gave the new nets no guide, and eco 7 left 722
+# of them open (signoff 4, LVS).
 source flow/route_resources.tcl
 set_route_resources
 global_route -allow_congestion -congestion_iterations 30 \
