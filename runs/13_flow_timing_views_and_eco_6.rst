@@ -160,3 +160,24 @@ Design review R16 and R17 found that the cut at macros, made after the merge of 
    cts 13 (cut first)    960      6 to 24             0         0         0                +16.6 ps
 
 ``check-leaves`` fails on cts 11 (15 leaves) and on a copy of cts 13 with one leaf buffer's pins moved onto its neighbour (``check-leaves-fault``: 48 pins), and passes on cts 13. No global route or routed layout has this tree yet.
+
+Eco 8
+-----
+
+``make eco -o build/flow/6_route.odb`` on route 8 with ``global_route`` before the wires were taken up and ``check_guides`` before the detailed route (commit 33b3265, started before design review R14 to R18). Its repair sessions repeated eco 7's figures. ``global_route`` routed the 1,764 nets without a wire, those that the repairs had changed, with no overflow (160,219 um); the others kept their guides, and ``check_guides`` passed. The detailed route was stopped by hand in its fourth iteration, 1 h 32 min in, so that the session could end with nothing running:
+
+.. code-block:: text
+
+   violations after iteration   0        1        2
+   eco 7                        58,833   10,828   7,801
+   eco 8                        66,326   13,201   9,228
+
+The memory that it took (40 to 42.8 GB) is what ended signoff 4 beside it.
+
+Not run
+-------
+
+- A complete ``signoff run`` on a layout after the ECO, and so no verdict and no record this round.
+- Eco 8 to its end, and the ECO with the fixes for R14, R15 and R18.
+- The global-route stage and a detailed route of the tree of cts 13.
+- The clk_scan match at the tree with the gated registers included.

@@ -546,3 +546,13 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - n/a
      - 960 leaves of 6 to 24 pins, none across a macro (check-leaves passes; cts 11 fails it on 15 leaves)
      - 13_flow_timing_views_and_eco_6.rst
+   * - eco 8
+     - 71b4953
+     - ECO on route 8 with global_route for the changed nets and check_guides; detailed route stopped by hand in its fourth iteration to end the session
+     - +10.1 ps after the setup session (estimates)
+     - 0
+     - as eco 7
+     - 0 at global route
+     - 66,326, 13,201 and 9,228 after iterations 0 to 2
+     - 722 cells
+     - 13_flow_timing_views_and_eco_6.rst

@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the routed layout of route 8 (final 8, runs/12_south_spine_and_eco_tile_edges.rst; signal metals M1 to M7 of the final GDS, made by `make layout-picture`; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The new netlist (71b4953) routes cleanly with the south-spine core tree (route 8), and on its routed extraction every clock target is met at SS and FF. Signoff 3 on route 8 without the ECO read SIGNOFF FAIL on setup (-147.7 ps at SS), one shift hold input, data slew and clock-pin slew (runs/12_south_spine_and_eco_tile_edges.rst). This round found why the flow had not seen the shift hold miss (its libraries left the registers behind clock gates untimed in shift, and its sessions read the constraints before the parasitics, unlike sign-off), split the clock leaves that crossed the descriptor RAM, gave the ECO repeaters for the slow nets, and made the ECO route the whole layout again, since its partial reroute stopped a third time on a router error (runs/13_flow_timing_views_and_eco_6.rst). Final 9, made after that ECO (eco 7), left 722 of the ECO's new nets without a global-route guide and so unrouted; sign-off on it (signoff 4) was ended for lack of memory before its verdict, and reported, besides those opens, setup at -71.2 ps on 61 endpoints, one shift hold input at -10.3 ps at FF, 30 slew pins and one clock pin at 63.1 ps. The ECO now routes every net it makes, and every detailed route checks that each net has a guide; that ECO round (eco 8) has not been signed off. `signoff/pending` lists each open item with its figure.
+**Status: not signed off.** The new netlist (71b4953) routes cleanly with the south-spine core tree (route 8), and on its routed extraction every clock target is met at SS and FF. Signoff 3 on route 8 without the ECO read SIGNOFF FAIL on setup (-147.7 ps at SS), one shift hold input, data slew and clock-pin slew (runs/12_south_spine_and_eco_tile_edges.rst). This round found why the flow had not seen the shift hold miss (its libraries left the registers behind clock gates untimed in shift, and its sessions read the constraints before the parasitics, unlike sign-off), split the clock leaves that crossed the descriptor RAM, gave the ECO repeaters for the slow nets, and made the ECO route the whole layout again, since its partial reroute stopped a third time on a router error (runs/13_flow_timing_views_and_eco_6.rst). Final 9, made after that ECO (eco 7), left 722 of the ECO's new nets without a global-route guide and so unrouted; sign-off on it (signoff 4) was ended for lack of memory before its verdict, and reported, besides those opens, setup at -71.2 ps on 61 endpoints, one shift hold input at -10.3 ps at FF, 30 slew pins and one clock pin at 63.1 ps. The ECO now routes every net it makes, and every detailed route checks that each net has a guide; that ECO round (eco 8) was stopped in its detailed route when the session ended, so no layout after it exists. `signoff/pending` lists each open item with its figure.
 
 ## RTL freeze
 
