@@ -181,3 +181,4 @@ Not run
 - Eco 8 to its end, and the ECO with the fixes for R14, R15 and R18.
 - The global-route stage and a detailed route of the tree of cts 13.
 - The clk_scan match at the tree with the gated registers included.
+- The whole CI; `make flow-ci THREADS=8` from a clean clone of 83cd082 with an empty HOME passed (synthesis, placement, floorplan check and its planted fault).
