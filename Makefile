@@ -33,7 +33,7 @@ REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/moreen_rob.toml
 
-.PHONY: synth floorplan pdn place cts groute route eco final layout-picture clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
+.PHONY: synth floorplan pdn place cts groute route eco eco2 final layout-picture clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
 	check-floorplan check-floorplan-fault four-state four-state-fault scan-shift scan-shift-fault
 FORCE:
 
@@ -72,14 +72,15 @@ $(REPORTS)/synth_report.txt: $(STAMPS)/synth_report.sha256
 
 # LAYOUT STAGES
 # Each stage reads the previous stage's output and writes its own database.
-# stage NAME, OUTPUT, INPUTS
+# stage NAME, OUTPUT, INPUTS, SETTINGS, SCRIPT (flow/NAME.tcl unless given). The settings
+# are stamped and set in the stage's environment.
 define stage
 $(STAMPS)/$(1).sha256: $(3) FORCE
 	@flow/stamp.sh $$@ $(3) -- NUM_BANKS=$(NUM_BANKS) $(4) "$$$$(openroad -version)"
 
 $(BUILD_DIR)/$(2): $(STAMPS)/$(1).sha256
 	mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $(2)).log
+	$(4) $(OPENROAD) flow/$(or $(5),$(1)).tcl 2>&1 | tee $(LOGS)/$(basename $(2)).log
 	test -f $$@
 
 $(1): $(BUILD_DIR)/$(2)
@@ -96,7 +97,13 @@ $(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clo
 $(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/route_resources.tcl flow/tree_routes.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT),HOLD_MARGIN_FAST=$(HOLD_MARGIN_FAST) HOLD_MARGIN_SLOW=$(HOLD_MARGIN_SLOW)))
 $(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/thin_stacks.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb flow/eco.tcl flow/spef_without.awk flow/net_names.tcl flow/leaf_split.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)))
+ECO_INPUTS := flow/eco.tcl flow/spef_without.awk flow/net_names.tcl flow/leaf_split.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ECO_SETTINGS := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+# ECO rounds: the first on the routed layout, the second on the first's layout and extraction.
+# The first routes the whole layout again; the second routes only the nets it changed and
+# falls back to the whole layout if that route stops or leaves a violation (flow/eco.tcl).
+$(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb $(ECO_INPUTS),ECO_ROUND=1 ECO_ROUTE=whole $(ECO_SETTINGS)))
+$(eval $(call stage,eco2,6_eco2.odb,$(BUILD_DIR)/6_eco.odb $(ECO_INPUTS),ECO_ROUND=2 ECO_ROUTE=changed $(ECO_SETTINGS),eco))
 $(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_$(FINAL_FROM).odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # Insertion, skew and crossing-pair skew at each corner, from the final layout.

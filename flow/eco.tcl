@@ -1,6 +1,13 @@
-set spef $::env(BUILD_DIR)/6_route.spef
-set touched_file $::env(BUILD_DIR)/6_eco_touched.txt
-set summary_file $::env(BUILD_DIR)/reports/6_eco_summary.rpt
+# ROUNDS
+# Round 1 repairs the routed layout (6_route.odb). Each later round repairs the layout that
+# the round before it wrote, from that layout's own extraction. Round N writes 6_ecoN.odb
+# (round 1: 6_eco.odb), and its files and reports carry that stem.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set stem [expr {$round == 1 ? "6_eco" : "6_eco$round"}]
+set source_stem [expr {$round == 1 ? "6_route" : ($round == 2 ? "6_eco" : "6_eco[expr {$round - 1}]")}]
+set spef $::env(BUILD_DIR)/$source_stem.spef
+set touched_file $::env(BUILD_DIR)/${stem}_touched.txt
+set summary_file $::env(BUILD_DIR)/reports/${stem}_summary.rpt
 
 # REPEATERS ON SLOW ROUTED NETS
 # Design repair plans its buffers on estimated wires, so a net whose routed wire runs far
@@ -100,14 +107,14 @@ proc inside_macro {macros x y} {
 # flow/net_names.tcl) and writes the database that the later sessions read.
 if {[info exists ::env(ECO_NAMES_SESSION)]} {
   set corners fast
-  set input_db $::env(BUILD_DIR)/6_route.odb
+  set input_db $::env(BUILD_DIR)/$source_stem.odb
   source flow/common.tcl
   source flow/net_names.tcl
   set renamed [rename_clashing_nets]
   set channel [open $summary_file a]
   puts $channel "net names: $renamed nets renamed that shared a cell's name"
   close $channel
-  write_db $build_dir/6_eco_0.odb
+  write_db $build_dir/${stem}_0.odb
   exit
 }
 
@@ -116,7 +123,7 @@ if {[info exists ::env(ECO_NAMES_SESSION)]} {
 # the SPEF. The repair sessions read the routed database untouched.
 if {[info exists ::env(ECO_EXTRACT_SESSION)]} {
   set corners fast
-  set input_db $::env(BUILD_DIR)/6_eco_0.odb
+  set input_db $::env(BUILD_DIR)/${stem}_0.odb
   source flow/common.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -151,7 +158,7 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   # and those keep their placement estimates.
   set session_spef $spef
   if {[file exists $touched_file] && [file size $touched_file] > 0} {
-    set session_spef $::env(BUILD_DIR)/6_eco_session.spef
+    set session_spef $::env(BUILD_DIR)/${stem}_session.spef
     exec awk -f flow/spef_without.awk $touched_file $spef > $session_spef 2> $session_spef.count
   }
   read_spef $session_spef
@@ -195,7 +202,7 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
       set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
       repair_design_held 0 -slew_margin 20 -cap_margin 20
       lappend electrical [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-      set repeated [repeat_slow_nets BUFx6f_ASAP7_75t_R $reports_dir/6_eco_slow_nets.rpt]
+      set repeated [repeat_slow_nets BUFx6f_ASAP7_75t_R $reports_dir/${stem}_slow_nets.rpt]
       set channel [open $summary_file a]
       puts $channel [format "%s %s design repair: pins over the slew limit %d before, %d after; over the capacitance limit %d before, %d after" \
                        $mode $corner {*}[lmap i {0 2 1 3} {lindex $electrical $i}]]
@@ -257,21 +264,69 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   exit
 }
 
+# ROUTE SESSION
+# The ECO's detailed router stopped in three rounds with DRT-1231 on the scan-enable pin of
+# an SDFHx1 that the repair had not touched and whose net kept its wire: eco 2 on route 6,
+# eco 3 on route 7 and eco 6 on route 8 (u_packer.buffer_group[12].data[105], at 70% of the
+# first iteration). The first two pins had their one preferred access point a few database
+# units outside a first-iteration tile, and taking up the nets of every such point got eco 4
+# through its first iteration; the third pin's point lay 2,997 units inside its tile, but its
+# shapes crossed the tile's edge, and no rule on the pins' places has been shown to cover
+# every case. The first route, which routes every pin from nothing, never stopped there. So
+# the whole mode takes up every signal and clock wire, and the changed mode, which keeps
+# them, falls back to it (see below).
+# global_route routes every net without a wire, which here are the nets that the repairs
+# changed (1,764 in eco 8); the others keep their guides. An incremental global route,
+# started in a session that had not routed, gave the new nets no guide, and eco 7 left 722
+# of them open (signoff 4, LVS). check_guides fails on any net left without one.
+if {[info exists ::env(ECO_ROUTE_SESSION)]} {
+  lassign [split $::env(ECO_ROUTE_SESSION) /] mode input
+  set corners {slow fast}
+  set input_db $::env(BUILD_DIR)/$input
+  source flow/common.tcl
+  source flow/detail_route.tcl
+  set block [ord::get_db_block]
+  source flow/route_resources.tcl
+  set_route_resources
+  global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports_dir/${stem}_congestion.rpt -verbose
+  set taken_up 0
+  if {$mode eq "whole"} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken_up
+      }
+    }
+  }
+  check_guides
+  set drc_count [route_and_fill $reports_dir/${stem}_drc.rpt]
+  set channel [open $summary_file a]
+  puts $channel "route mode $mode: nets whose wires were taken up before the detailed route $taken_up"
+  puts $channel "route mode $mode: detailed route violations $drc_count"
+  close $channel
+  if {$mode eq "changed" && $drc_count > 0} {
+    error "eco: the route of the changed nets left $drc_count violations"
+  }
+  write_db $build_dir/$stem.odb
+  exit
+}
+
 file delete $summary_file $touched_file
 exec env ECO_NAMES_SESSION=1 openroad -exit -no_init -threads $::env(THREADS) flow/eco.tcl \
-  >& $::env(BUILD_DIR)/reports/6_eco_names.log
+  >& $::env(BUILD_DIR)/reports/${stem}_names.log
 exec env ECO_EXTRACT_SESSION=1 openroad -exit -no_init -threads $::env(THREADS) flow/eco.tcl \
-  >& $::env(BUILD_DIR)/reports/6_eco_extract.log
+  >& $::env(BUILD_DIR)/reports/${stem}_extract.log
 
 # The leaves across a macro are split first (flow/leaf_split.tcl), so that the repairs time
 # the clock as it will be routed. Setup comes next, since hold repair keeps the setup slack
 # it finds.
-set input 6_eco_0.odb
+set input ${stem}_0.odb
 set index 0
 foreach step {func/slow/leaves func/slow/setup func/fast/hold func/slow/hold shift/fast/hold shift/slow/hold} {
-  set output 6_eco_[incr index].odb
+  set output ${stem}_[incr index].odb
   exec env ECO_REPAIR_SESSION=$step/$input/$output openroad -exit -no_init -threads $::env(THREADS) flow/eco.tcl \
-    >& $::env(BUILD_DIR)/reports/6_eco_[string map {/ _} $step].log
+    >& $::env(BUILD_DIR)/reports/${stem}_[string map {/ _} $step].log
   set input $output
 }
 
@@ -281,53 +336,40 @@ source flow/detail_route.tcl
 set channel [open $touched_file]
 set names [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
 close $channel
-set route_drc $::env(BUILD_DIR)/reports/6_route_drc.rpt
+set route_drc $::env(BUILD_DIR)/reports/${source_stem}_drc.rpt
 set corners {slow fast}
 if {[llength $names] == 0 && [violation_count $route_drc] == 0} {
-  set input_db $::env(BUILD_DIR)/6_eco_0.odb
+  set input_db $::env(BUILD_DIR)/${stem}_0.odb
   source flow/common.tcl
-  write_db $build_dir/6_eco.odb
+  write_db $build_dir/$stem.odb
   set channel [open $summary_file a]
   puts $channel "nothing to repair: the routed database is kept"
   close $channel
   puts [exec cat $summary_file]
   exit
 }
-set input_db $::env(BUILD_DIR)/$input
-source flow/common.tcl
-set block [ord::get_db_block]
-
-# The ECO routes the whole repaired layout again, globally and in detail. Its detailed
-# router stopped in three rounds with DRT-1231 on the scan-enable pin of an SDFHx1 that the
-# repair had not touched and whose net kept its wire: eco 2 on route 6, eco 3 on route 7 and
-# eco 6 on route 8 (u_packer.buffer_group[12].data[105], at 70% of the first iteration). The
-# first two pins had their one preferred access point a few database units outside a
-# first-iteration tile, and taking up the nets of every such point got eco 4 through its first
-# iteration; the third pin's point lay 2,997 units inside its tile, but its shapes crossed
-# the tile's edge, and no rule on the pins' places has been shown to cover every case. The
-# first route, which routes every pin from nothing, never stopped there, and the ECO's route
-# already cost as much as a route from scratch. So every signal and clock wire is taken up.
-# global_route routes every net without a wire, which here are the nets that the repairs
-# changed (1,764 in eco 8); the others keep their guides. An incremental global route,
-# started in a session that had not routed, gave the new nets no guide, and eco 7 left 722
-# of them open (signoff 4, LVS).
-source flow/route_resources.tcl
-set_route_resources
-global_route -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $reports_dir/6_eco_congestion.rpt -verbose
-set taken_up 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken_up
+# The route runs in a session of its own (ROUTE SESSION above), in one of two ways:
+# - changed: only the nets that the repairs changed, which have no wire, are routed; every
+#   other net keeps its routed wire, so the layout keeps the extraction that the repair
+#   sessions read;
+# - whole: every signal and clock wire is taken up and the whole layout is routed again.
+# ECO_ROUTE=changed tries the first and, if its router stops or leaves a violation, goes on
+# to the second; ECO_ROUTE=whole runs the second alone.
+set route_modes [dict get {changed {changed whole} whole {whole}} $::env(ECO_ROUTE)]
+set routed ""
+foreach mode $route_modes {
+  set log $::env(BUILD_DIR)/reports/${stem}_route_$mode.log
+  if {![catch {exec env ECO_ROUTE_SESSION=$mode/$input openroad -exit -no_init -threads $::env(THREADS) flow/eco.tcl >& $log}]} {
+    set routed $mode
+    break
   }
+  set last "no error line in $log"
+  catch {set last [lindex [split [string trim [exec grep -E {ERROR} $log]] "\n"] end]}
+  set channel [open $summary_file a]
+  puts $channel "route of mode $mode failed ($last)"
+  close $channel
 }
-
-check_guides
-set drc_count [route_and_fill $reports_dir/6_eco_drc.rpt]
-set channel [open $summary_file a]
-puts $channel "nets whose wires were taken up before the detailed route $taken_up"
-puts $channel "detailed route violations $drc_count"
-close $channel
-write_db $build_dir/6_eco.odb
+if {$routed eq ""} {
+  error "eco: no route mode completed (see $summary_file)"
+}
 puts [exec cat $summary_file]

@@ -136,7 +136,7 @@ The project needs the installed `signoff` command, which is its sign-off (see `s
 | `make flow-ci` | synthesis and placement, then the floorplan check (`scripts/check_floorplan.tcl`) and the same check on a damaged copy, which must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make four-state`, `make scan-shift` | the Icarus reset check with every control output known after reset, and a pattern through all 32 scan chains of the placed netlist |
-| `make cts`, `groute`, `route`, `eco`, `final` | the later stages: clock tree with timing repair, global route with repair, detailed route (`ROUTE_ITERATIONS`, default 30), the ECO round on the routed database (setup, then hold in each mode and corner, and one detailed route of the changed nets and of the nets with a pin at a router tile edge, which visits the whole layout), and the final database, GDS, SPEF and Liberty views in `build/flow/handoff/`; `final` reads the ECO's database unless `FINAL_FROM=route` |
+| `make cts`, `groute`, `route`, `eco`, `eco2`, `final` | the later stages: clock tree with timing repair, global route with repair, detailed route (`ROUTE_ITERATIONS`, default 30), the first ECO round on the routed database (leaves split at macros, setup, then hold in each mode and corner, then a global route of the changed nets and a detailed route of the whole layout), a second ECO round on the first one's layout that routes only the nets it changes and routes the whole layout again only if that route stops or leaves a violation, and the final database, GDS, SPEF and Liberty views in `build/flow/handoff/`; `final` reads the database named by `FINAL_FROM` (`eco`, `eco2` or `route`) |
 | `make handoff` | from the final database: the TT Liberty view, standalone constraints per mode and corner, the scan chain definition (STIL), the pin order as placed, the clock report and a manifest in `build/flow/handoff/`, each view read back by the tool that consumes it (Integration notes, Hand-off views) |
 | `make handoff-fault` | each hand-off check on a damaged copy of its input, on which it must fail |
 | `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` in full (passes only on SIGNOFF PASS), then each check of our own below; a table of every step is written to `build/signoff/steps/summary.txt` |
