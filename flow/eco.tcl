@@ -134,9 +134,8 @@ if {[info exists ::env(ECO_EXTRACT_SESSION)]} {
 # REPAIR, ONE MODE AND CORNER A SESSION
 # Each session loads one corner, as in the hold sessions at global route, and reads the
 # routed extraction. Nets made by an earlier session are not in it; they, and the nets that a
-# repair makes or changes, are timed on placement estimates (without an estimate, the
-# resizer fell back to wire load models, EST-0027, and the repair judged its own nets with no
-# wire). Every cell that was placed before is locked during legalization, so only new and
+# repair makes or changes, are timed on estimates (without an estimate, the resizer fell back
+# to wire load models, EST-0027, and the repair judged its own nets with no wire). Every cell that was placed before is locked during legalization, so only new and
 # resized cells move, and only their nets lose their wires.
 if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   lassign [split $::env(ECO_REPAIR_SESSION) /] mode corner kind input output
@@ -145,17 +144,36 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   source flow/common.tcl
   set block [ord::get_db_block]
   set ::clock_tree_built 1
+  # The nets that the repairs change are timed on estimates, scaled for setup as at global
+  # route.
+  if {$kind eq "setup"} {
+    source flow/wire_calibration.tcl
+    scale_signal_wires 1.15
+  }
+  # The nets that earlier sessions changed have no wire. They are routed globally here as the
+  # route session will route them, around the wires of every other net, and the repairs are
+  # timed on those routes. On placement estimates, eco 9's design repair put wire22718
+  # (BUFx12f) beside its driver, 88 um from its four mux loads; the route laid its new net
+  # through the pin channel's traffic with 80.4 fF, and final 10 read -301.1 ps at SS there.
+  # The leaf split needs no estimate of its own.
+  set estimate -placement
+  if {$kind ne "leaves"} {
+    source flow/route_resources.tcl
+    set_route_resources
+    global_route -allow_congestion -congestion_iterations 30
+    set estimate -global_routing
+  }
   # The port delays of both modes stand at the register nearest the mean clock arrival, which
   # the constraints find when they are read. The routed extraction is therefore read first, as
   # the sign-off timing reads it: read after the constraints, it left the reference to be
   # chosen on cell delays alone (on route 8 in shift at FF, u_credit.crd_seq[4] instead of
   # u_gather.window[4][10]).
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
   # A net that an earlier session changed keeps, in the extraction, its old wire to every load
   # it had: on route 8 the setup session of eco 6 ended at +10.1 ps, and the next session,
   # reading the whole extraction, put the same layout at -91.7 ps on 181 endpoints. The
   # sessions therefore read a copy without the nets in the touched list (flow/spef_without.awk),
-  # and those keep their placement estimates.
+  # and those keep their estimates.
   set session_spef $spef
   if {[file exists $touched_file] && [file size $touched_file] > 0} {
     set session_spef $::env(BUILD_DIR)/${stem}_session.spef
@@ -166,12 +184,15 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   set_propagated_clock [all_clocks]
   # Clock nets take their own wire model only once the clocks exist, so the changed nets are
   # estimated again and the extraction read again over them (design review R18).
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
   read_spef $session_spef
   source flow/timing_summary.tcl
   timing_summary $summary_file "$mode $corner before $kind repair" $corner
 
   remove_fillers
+  if {$estimate eq "-global_routing"} {
+    global_route -start_incremental
+  }
   set placed [dict create]
   set locked {}
   foreach inst [$block getInsts] {
@@ -226,6 +247,9 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   check_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {$estimate eq "-global_routing"} {
+    global_route -end_incremental
   }
 
   set touched {}

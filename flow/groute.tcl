@@ -136,6 +136,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_
 # DESIGN AND SETUP REPAIR
 # Routed wires came out longer than the estimate on long nets (a 494 ps slew at SS behind a
 # wire buffer in the first routed layout), so slew and capacitance are repaired with 20% margin.
+# Both repairs run on signal wires scaled to the routed extraction (scale_signal_wires).
+source flow/wire_calibration.tcl
+scale_signal_wires 1.15
+estimate_parasitics -global_routing
+timing_summary $summary_file "after global route, signal wires scaled by 1.15"
 global_route -start_incremental
 repair_design_held 0 -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 20
@@ -158,6 +163,9 @@ repair_design_held 0 -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement {1000 200}
 check_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_groute_congestion_repair_2.rpt
+estimate_parasitics -global_routing
+timing_summary $summary_file "after setup repair at global route, signal wires scaled by 1.15"
+scale_signal_wires 1.0
 estimate_parasitics -global_routing
 timing_summary $summary_file "after setup repair at global route"
 write_db $build_dir/6_groute_setup.odb
