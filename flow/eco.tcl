@@ -151,24 +151,36 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
     scale_signal_wires 1.15
   }
   # The nets that earlier sessions changed have no wire. They are routed globally here as the
-  # route session will route them, around the wires of every other net, and the repairs are
-  # timed on those routes. On placement estimates, eco 9's design repair put wire22718
-  # (BUFx12f) beside its driver, 88 um from its four mux loads; the route laid its new net
-  # through the pin channel's traffic with 80.4 fF, and final 10 read -301.1 ps at SS there.
-  # The leaf split needs no estimate of its own.
-  set estimate -placement
-  if {$kind ne "leaves"} {
+  # route session will route them, around the wires of every other net, and timed on those
+  # routes, which are written as a SPEF and read over the extraction. On placement estimates,
+  # eco 9's design repair had put wire22718 (BUFx12f) beside its driver, 88 um from its four
+  # mux loads; the route laid its new net through the pin channel's traffic with 80.4 fF,
+  # and final 10 read -301.1 ps at SS there. The nets that a session changes are still timed
+  # on placement estimates while it repairs: inside an incremental global route the resizer
+  # stopped at a net with a wire and no global route (RSZ-0074). Setup is therefore repaired
+  # in two sessions, the second seeing the first one's nets on their global routes.
+  set routed_spef ""
+  set changed_nets {}
+  if {[file exists $touched_file]} {
+    set channel [open $touched_file]
+    set changed_nets [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
+    close $channel
+  }
+  if {$kind ne "leaves" && [llength $changed_nets]} {
     source flow/route_resources.tcl
     set_route_resources
     global_route -allow_congestion -congestion_iterations 30
-    set estimate -global_routing
+    estimate_parasitics -global_routing -spef_file $::env(BUILD_DIR)/${stem}_groute_all.spef
+    set routed_spef $::env(BUILD_DIR)/${stem}_groute.spef
+    exec awk -v keep=1 -f flow/spef_without.awk $touched_file $::env(BUILD_DIR)/${stem}_groute_all.spef \
+      > $routed_spef 2> /dev/null
   }
   # The port delays of both modes stand at the register nearest the mean clock arrival, which
   # the constraints find when they are read. The routed extraction is therefore read first, as
   # the sign-off timing reads it: read after the constraints, it left the reference to be
   # chosen on cell delays alone (on route 8 in shift at FF, u_credit.crd_seq[4] instead of
   # u_gather.window[4][10]).
-  estimate_parasitics $estimate
+  estimate_parasitics -placement
   # A net that an earlier session changed keeps, in the extraction, its old wire to every load
   # it had: on route 8 the setup session of eco 6 ended at +10.1 ps, and the next session,
   # reading the whole extraction, put the same layout at -91.7 ps on 181 endpoints. The
@@ -180,19 +192,22 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
     exec awk -f flow/spef_without.awk $touched_file $spef > $session_spef 2> $session_spef.count
   }
   read_spef $session_spef
+  if {$routed_spef ne ""} {
+    read_spef $routed_spef
+  }
   read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
   set_propagated_clock [all_clocks]
   # Clock nets take their own wire model only once the clocks exist, so the changed nets are
   # estimated again and the extraction read again over them (design review R18).
-  estimate_parasitics $estimate
+  estimate_parasitics -placement
   read_spef $session_spef
+  if {$routed_spef ne ""} {
+    read_spef $routed_spef
+  }
   source flow/timing_summary.tcl
   timing_summary $summary_file "$mode $corner before $kind repair" $corner
 
   remove_fillers
-  if {$estimate eq "-global_routing"} {
-    global_route -start_incremental
-  }
   set placed [dict create]
   set locked {}
   foreach inst [$block getInsts] {
@@ -247,9 +262,6 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   check_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
-  }
-  if {$estimate eq "-global_routing"} {
-    global_route -end_incremental
   }
 
   set touched {}
@@ -344,13 +356,13 @@ exec env ECO_EXTRACT_SESSION=1 openroad -exit -no_init -threads $::env(THREADS) 
 
 # The leaves across a macro are split first (flow/leaf_split.tcl), so that the repairs time
 # the clock as it will be routed. Setup comes next, since hold repair keeps the setup slack
-# it finds.
+# it finds, and runs twice (see the global routes in the repair sessions).
 set input ${stem}_0.odb
 set index 0
-foreach step {func/slow/leaves func/slow/setup func/fast/hold func/slow/hold shift/fast/hold shift/slow/hold} {
+foreach step {func/slow/leaves func/slow/setup func/slow/setup func/fast/hold func/slow/hold shift/fast/hold shift/slow/hold} {
   set output ${stem}_[incr index].odb
   exec env ECO_REPAIR_SESSION=$step/$input/$output openroad -exit -no_init -threads $::env(THREADS) flow/eco.tcl \
-    >& $::env(BUILD_DIR)/reports/${stem}_[string map {/ _} $step].log
+    >& $::env(BUILD_DIR)/reports/${stem}_${index}_[string map {/ _} $step].log
   set input $output
 }
 
