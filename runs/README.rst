@@ -556,3 +556,33 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 66,326, 13,201 and 9,228 after iterations 0 to 2
      - 722 cells
      - 13_flow_timing_views_and_eco_6.rst
+   * - eco 9
+     - 71b4953
+     - ECO on route 8 with design review R14, R15 and R18 taken; every wire taken up and the whole layout routed again
+     - +10.1 ps after the setup session (estimates)
+     - 0
+     - func FF 1 cell, shift FF 4 cells
+     - 0 at global route
+     - 0 after 9 iterations (65,822 after iteration 0), 1 h 39 min, peak 43.8 GB
+     - 722 cells; 615 pins over the slew limit before design repair, 180 after, 99 repeaters
+     - 14_eco_9_and_routed_wire_calibration.rst
+   * - final 10, signoff 5
+     - 71b4953
+     - final stage from eco 9, then ``signoff run --record`` (34 min)
+     - -301.1 ps, 451 endpoints (TT -112.2 ps, 5)
+     - -12.29 ns
+     - -6.0 ps at FF on 2 endpoints in func and shift; SS +18.3 ps
+     - n/a
+     - routing, DRC and LVS met
+     - SIGNOFF FAIL: setup, hold, data slew (302 pins at SS, worst 1.446 ns), clock pin slew (63.3 ps, 1 pin); 23 groups passed, gate-level runs 24 of 24
+     - 14_eco_9_and_routed_wire_calibration.rst
+   * - g10
+     - 71b4953
+     - scratch global route of cts 13's tree with design and setup repair on wires scaled by 1.15 (4 threads, own build folder; main session ended for memory after its first hold session and the rest run again by hand)
+     - -58.0 ps, 2 endpoints (platform values); -149.4 ps, 93 endpoints (scaled)
+     - -62.5 ps
+     - SS +28.5 ps; func 454 and shift 103 hold cells
+     - 0
+     - n/a
+     - clock report on the stage's guides: every target met 10 ps inside at SS and FF
+     - 14_eco_9_and_routed_wire_calibration.rst
