@@ -38,6 +38,7 @@ proc repeat_slow_nets {buffer report} {
     }
   }
   set count 0
+  set serial 0
   set inside 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
@@ -77,8 +78,12 @@ proc repeat_slow_nets {buffer report} {
       incr inside
       continue
     }
-    set inst [odb::dbInst_create $block $master slew_repeater_$count]
-    set output [odb::dbNet_create $block slew_repeater_${count}_net]
+    # Names run on from those of earlier sessions and rounds.
+    while {[$block findInst slew_repeater_$serial] ne "NULL" || [$block findNet slew_repeater_${serial}_net] ne "NULL"} {
+      incr serial
+    }
+    set inst [odb::dbInst_create $block $master slew_repeater_$serial]
+    set output [odb::dbNet_create $block slew_repeater_${serial}_net]
     foreach load $loads {
       [lindex $load 0] disconnect
       [lindex $load 0] connect $output

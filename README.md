@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the routed layout of route 8 (final 8, runs/12_south_spine_and_eco_tile_edges.rst; signal metals M1 to M7 of the final GDS, made by `make layout-picture`; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The new netlist (71b4953) routes cleanly with the south-spine core tree (route 8), and on its routed extraction every clock target is met at SS and FF. Signoff 3 on route 8 without the ECO read SIGNOFF FAIL on setup (-147.7 ps at SS), one shift hold input, data slew and clock-pin slew (runs/12_south_spine_and_eco_tile_edges.rst). This round found why the flow had not seen the shift hold miss (its libraries left the registers behind clock gates untimed in shift, and its sessions read the constraints before the parasitics, unlike sign-off), split the clock leaves that crossed the descriptor RAM, gave the ECO repeaters for the slow nets, and made the ECO route the whole layout again, since its partial reroute stopped a third time on a router error (runs/13_flow_timing_views_and_eco_6.rst). Final 9, made after that ECO (eco 7), left 722 of the ECO's new nets without a global-route guide and so unrouted; sign-off on it (signoff 4) was ended for lack of memory before its verdict, and reported, besides those opens, setup at -71.2 ps on 61 endpoints, one shift hold input at -10.3 ps at FF, 30 slew pins and one clock pin at 63.1 ps. The ECO now routes every net it makes, and every detailed route checks that each net has a guide; that ECO round (eco 8) was stopped in its detailed route when the session ended, so no layout after it exists. `signoff/pending` lists each open item with its figure.
+**Status: not signed off.** The new netlist (71b4953) routes cleanly with the south-spine core tree (route 8), and on its routed extraction every clock target is met at SS and FF. The first complete sign-off run on a layout after the ECO (signoff 5, on final 10 from eco 9) reads SIGNOFF FAIL: setup at -301.1 ps on 451 endpoints at SS, hold at -6.0 ps on 2 endpoints at FF, 302 slew pins at SS and one clock pin at 63.3 ps; LVS, parasitics, routing, DRC, gate-level runs, power and IR pass (runs/14_eco_9_and_routed_wire_calibration.rst). The worst setup paths run through nets that the ECO's repairs made and timed on placement estimates, which the route then laid through the busy channel mouths (80.4 fF for an 88 um span). Two causes were measured and changed in the flow: the global-route estimate reads 80 ps optimistic against the routed extraction (the router's coupling and vias), so design and setup repair at global route now run on wires scaled by 1.15; and the ECO now times the nets changed by earlier sessions on their global routes and repairs setup twice, with a second round (`make eco2`) that routes only the nets it changes. Neither has yet reached a signed-off layout. `signoff/pending` lists each open item with its figure.
 
 ## RTL freeze
 
@@ -14,31 +14,31 @@ The RTL was frozen at commit a2a3cc0. After the freeze an RTL change needs a rea
 
 ## Targets and results
 
-Figures come from the runs named in runs/README.rst: "place 3" is the placement of the frozen netlist, "cts 5" and "groute 1" its clock tree and global route, "signoff 1" the whole `signoff run` on the routed layout (final 1, from route 1 with no ECO), "own 1" the project's own checks of `make signoff` on the same layout (its steps run with `SIGNOFF_STEPS` leaving out `signoff-run`, since signoff 1 was started by hand with `--record`), and "bench" the sign-off bench run at the commit that carries this README. "route 8" is the detailed route of the new netlist with the south spine, timed on its routed extraction by the own clock report, and "signoff 3" the whole `signoff run` on final 8, which was made from route 8 without the ECO round (runs/12_south_spine_and_eco_tile_edges.rst); the rows still naming signoff 1 or own 1 were not measured again on final 8. Signoff 4's figures on final 9 are in runs/13_flow_timing_views_and_eco_6.rst and `signoff/pending`; they are not entered here, because 722 of final 9's nets were unrouted and sign-off ended before its verdict.
+Figures come from the runs named in runs/README.rst: "place 3" is the placement of the frozen netlist, "cts 5" and "groute 1" its clock tree and global route, "signoff 1" the whole `signoff run` on the routed layout (final 1, from route 1 with no ECO), "own 1" the project's own checks of `make signoff` on the same layout (its steps run with `SIGNOFF_STEPS` leaving out `signoff-run`, since signoff 1 was started by hand with `--record`), and "bench" the sign-off bench run at the commit that carries this README. "route 8" is the detailed route of the new netlist with the south spine, timed on its routed extraction by the own clock report, and "signoff 3" the whole `signoff run` on final 8, which was made from route 8 without the ECO round (runs/12_south_spine_and_eco_tile_edges.rst); the rows still naming signoff 1 or own 1 were not measured again on a later layout. "signoff 5" is the whole `signoff run --record` on final 10, made after the ECO on route 8 (eco 9, runs/14_eco_9_and_routed_wire_calibration.rst).
 
 | target (specification) | limit | measured | run | status |
 |---|---|---|---|---|
-| clk_core period, setup | no negative slack | -147.7 ps on 355 endpoints at SS on the final layout made without the ECO; -25.6 ps at global route (groute 9); the ECO's setup session reads +0.1 ps on route 8 (eco 5) | signoff 3 | missed, left to the ECO |
-| hold, both modes | no negative slack | func met at SS, TT and FF; shift -1.0 / -2.7 / -6.0 ps at SS / TT / FF on one scan input (signoff 1: -91.0 ps, 1,878 endpoints) | signoff 3 | missed in shift by 6.0 ps |
+| clk_core period, setup | no negative slack | -301.1 ps on 451 endpoints at SS and -112.2 ps on 5 at TT after the ECO (eco 9); signoff 3 on route 8 without the ECO: -147.7 ps on 355 | signoff 5 | missed |
+| hold, both modes | no negative slack | -6.0 ps at FF on 2 endpoints in func and shift (one scan link in the descriptor RAM's write registers), met at SS and TT (signoff 1: -91.0 ps, 1,878 endpoints) | signoff 5 | missed by 6.0 ps |
 | output hold, shift | no negative slack | met (signoff 1: -8.7 ps at FF, 21 ports) | signoff 3 | met |
 | packet_bytes_per_cycle | at least 32 | 32.00 (workload), 32.00 at 64, 80, 128, 192 and 256 bytes | bench | met |
 | first_byte_cycles | at most 32 | 32 (rows 1 to 3, worst phase) | bench | met, no margin |
 | fabric bytes per core cycle, arbitrary lengths | no credit wait | 30.54, no wait | bench | met |
 | coverage | 90% of lines and branches | 100% and 100% | bench | met |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff 1 | met |
-| gate-level runs | every run passes | 24 of 24 on the final netlist (signoff 1: 0 of 24) | signoff 3 | met |
+| gate-level runs | every run passes | 24 of 24 on the final netlist (signoff 1: 0 of 24) | signoff 5 | met |
 | clock insertion from clk_core | 350 ps clk_core, 420 ps clk_rx and clk_tx | SS: 318.3, 328.0, 321.3 ps max; FF: 218.9, 223.9, 207.0 ps (routed extraction) | route 8 | met |
 | skew within a domain | 80 ps | clk_core 48.2 ps at SS, 38.1 at FF; clk_rx 53.3 and 48.9, clk_tx 31.8 and 19.8 | route 8 | met |
 | crossing skew, clk_core with clk_rx and clk_tx | 80 ps | every pair within -32.3 to +26.5 ps at SS and -26.6 to +23.6 ps at FF | route 8 | met |
-| clock pin slew | 60 ps at TT | 119.4 ps at u_receive.carry[118]/CLK, 14 of 16,185 pins over | signoff 3 | missed |
-| data slew | Liberty's 320 ps | 615 pins over at SS, 284 at TT, 312 at FF, worst 633.8 ps, without the ECO | signoff 3 | missed |
+| clock pin slew | 60 ps at TT | 63.3 ps at u_receive.stage_row[2][123]/CLK, 1 of 16,185 pins over (signoff 3: 119.4 ps, 14 pins) | signoff 5 | missed |
+| data slew | Liberty's 320 ps | 302 pins over at SS, 258 at TT, 253 at FF, worst 1.446 ns, after the ECO (signoff 3 without it: 615, 284 and 312) | signoff 5 | missed |
 | SLVT share | at most 28% | 4.6% of 117,914 cells | own 1 | met |
 | outline, starting utilization | about 2:1, 53% | 306.2 x 154.4 um, 52.9% | own 1 | met |
 | placed cells | about 100,000 (Cells and area, derived from the synthesis netlist; the requirements estimated 48,000) | 117,914 in the final layout; 94,752 at place 4 | own 1, place 4 | final 1 over by its hold buffers |
-| static IR drop | 3% per rail | 6.6 mV, 0.94% (static, ideal supplies at the M9 pins); power 107.6 mW with the workload | signoff 3 | met |
-| routing layers | signals M1 to M7, power M8 and M9 | as set; no router violation | route 8, signoff 3 | met |
-| DRC | clean | no marker on the judged rules in the 100 windows drawn | signoff 3 | met |
-| LVS, antennas | clean | LVS 7 of 7 (metal traced to pins; the kit has no device deck); no antenna rules in the kit | signoff 3 | met |
+| static IR drop | 3% per rail | VDD 6.0 mV, 0.86%; VSS 5.0 mV, 0.72% (static, ideal supplies at the M9 pins); power 108.1 mW with the workload at TT | signoff 5 | met |
+| routing layers | signals M1 to M7, power M8 and M9 | as set; no router violation | eco 9, signoff 5 | met |
+| DRC | clean | no marker on the judged rules in the 100 windows drawn | signoff 5 | met |
+| LVS, antennas | clean | LVS 7 of 7, no open among 105,067 nets (metal traced to pins; the kit has no device deck); no antenna rules in the kit | signoff 5 | met |
 | scan chains | 32, one domain each, within 10% | 32 chains of 297 to 533 flops, the longest 5.5% over an even share of 16,170 (the clk_ring domain's 297 flops make one short chain); each shifted through on the routed netlist | own 1 | met for the longest chain; the ring chain is short |
 
 ### New netlist before detailed routing
