@@ -351,3 +351,43 @@ After signoff 3, the flow was changed to read the sequential libraries as sign-o
      - low
      - Fixed in the flow after eco 8: the sessions estimate again after the constraints and read the filtered extraction again.
      - arrivals at the registers of the split leaves in the sessions' timing
+
+Review of the wire calibration, the ECO rounds and the ECO's timing of changed nets
+-----------------------------------------------------------------------------------
+
+After eco 9 and final 10, the global-route stage's design and setup repair were moved to wires scaled to the routed extraction (flow/wire_calibration.tcl), the ECO was given a second round that routes only the nets it changes, and the ECO's setup and hold sessions were made to route the nets changed by earlier sessions globally and time them on those routes (runs/14_eco_9_and_routed_wire_calibration.rst). These changes were given with the requirements to a reviewer who had no part in them. The reviewer worked cases in read-only sessions on route 8, eco 9's repair databases, the first start of the second round and the scratch global route g10, and reported five faults (R19 to R23). The scaling (the restore to the platform's values gives a byte-equal estimate, a second call does not compound, M1, vias, M8, M9 and the clock wire model are untouched, both values are always set), the platform values of the stage's hold sessions, gate and clock report, escaped names across the database, the extraction and the estimate, an empty list of changed nets, the guides of the changed route mode (every wired net guided, the 1,764 unwired nets routed once), its fallback (it reads the last repair database, and the changed session writes its output only on success) and the file stems were worked through with no fault found. Not judged: the detailed router on kept wires, how g10 moves once routed, whether design repair on scaled wires with 20% margins buffers twice over, and whether hold repair on platform values eats setup slack that only the scaled view shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R19
+     - The repeaters were named from a count that starts at 0 in every session, and 6_eco.odb already holds eco 9's 99 ``slew_repeater_N_net`` names: the second round stopped in its first setup session with ODB-0440 after disconnecting a load. A second setup session in one round would stop the same way.
+     - high
+     - Fixed: names run on past every cell and net name already in the database.
+     - the second round's setup sessions complete and give their repeater counts (``6_eco2_summary.rpt``)
+   * - R20
+     - The SPEF that ``estimate_parasitics -spef_file`` writes has no name map, and the filter matched only through the map, so ``-v keep=1`` kept no net and every session still timed the changed nets on placement estimates; its count went to /dev/null. With a working filter the estimate holds exactly eco 9's 1,764 changed nets, ``net22717`` at 72.9 fF (83.8 fF scaled) against 80.4 fF extracted.
+     - high
+     - Fixed: the filter matches by name where there is no map, reports its kept count, and the session stops when a non-empty list keeps nothing; the summary gives the count.
+     - the filter keeps 1,764 nets of the estimate of eco 9's repair and drops 1,042 of route 8's extraction, as before; the sessions' summary lines
+   * - R21
+     - On a layout that keeps its wires, the channel-mouth zones' adjustment wraps the capacity that the wires had taken to zero (GRT-0113 and GRT-0114, to about 65,530 tracks): derated M2 reads 1,959,446 against 499,779 original. Eco 9's route session routed its 1,764 new nets that way, ``net22717`` among them; without the zones there is no underflow and the same nets route with no overflow in 160,846 um.
+     - medium
+     - Fixed: sessions that keep wires (the repair sessions and the changed route mode) set the layer adjustment alone; the whole mode takes up the wires first and then routes every net globally with the zones, as the global-route stage does.
+     - no GRT-0113 or GRT-0114 in the ECO's logs; derated resources at or under the original on every layer. The logs are not yet checked for them by the flow.
+   * - R22
+     - ``global_route`` runs before the constraints in the repair and route sessions and finds no clock net (GRT-0019), so the split leaves' nets are routed as signals on M2 to M7 and get the setup scaling.
+     - low
+     - Open.
+     - GRT-0019 counts the leaf nets, and their guides lie on M5 to M7
+   * - R23
+     - The test for nothing to repair counted 0 violations in a missing report, and round 1 wrote no report of its own when it kept its layout.
+     - low
+     - Fixed: a missing report stops the ECO, and a kept layout's report is copied under the round's stem.
+     - a run with the report removed stops

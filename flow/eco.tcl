@@ -173,12 +173,19 @@ if {[info exists ::env(ECO_REPAIR_SESSION)]} {
   }
   if {$kind ne "leaves" && [llength $changed_nets]} {
     source flow/route_resources.tcl
-    set_route_resources
+    set_route_resources 0
     global_route -allow_congestion -congestion_iterations 30
     estimate_parasitics -global_routing -spef_file $::env(BUILD_DIR)/${stem}_groute_all.spef
     set routed_spef $::env(BUILD_DIR)/${stem}_groute.spef
     exec awk -v keep=1 -f flow/spef_without.awk $touched_file $::env(BUILD_DIR)/${stem}_groute_all.spef \
-      > $routed_spef 2> /dev/null
+      > $routed_spef 2> $routed_spef.count
+    set kept [lindex [exec cat $routed_spef.count] 1]
+    if {$kept == 0} {
+      error "eco: none of the [llength $changed_nets] changed nets has a global route"
+    }
+    set channel [open $summary_file a]
+    puts $channel "$mode $corner $kind: [llength $changed_nets] changed nets, $kept timed on their global routes"
+    close $channel
   }
   # The port delays of both modes stand at the register nearest the mean clock arrival, which
   # the constraints find when they are read. The routed extraction is therefore read first, as
@@ -327,10 +334,9 @@ if {[info exists ::env(ECO_ROUTE_SESSION)]} {
   source flow/common.tcl
   source flow/detail_route.tcl
   set block [ord::get_db_block]
-  source flow/route_resources.tcl
-  set_route_resources
-  global_route -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $reports_dir/${stem}_congestion.rpt -verbose
+  # The whole mode takes up the wires first and routes every net globally with the zones, as
+  # the global-route stage does; the changed mode routes the nets without a wire around the
+  # others (no zones, see flow/route_resources.tcl).
   set taken_up 0
   if {$mode eq "whole"} {
     foreach net [$block getNets] {
@@ -340,6 +346,10 @@ if {[info exists ::env(ECO_ROUTE_SESSION)]} {
       }
     }
   }
+  source flow/route_resources.tcl
+  set_route_resources [expr {$mode eq "whole"}]
+  global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports_dir/${stem}_congestion.rpt -verbose
   check_guides
   set drc_count [route_and_fill $reports_dir/${stem}_drc.rpt]
   set channel [open $summary_file a]
@@ -378,11 +388,15 @@ set channel [open $touched_file]
 set names [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
 close $channel
 set route_drc $::env(BUILD_DIR)/reports/${source_stem}_drc.rpt
+if {![file exists $route_drc]} {
+  error "eco: the router's report of the layout it repairs, $route_drc, is missing"
+}
 set corners {slow fast}
 if {[llength $names] == 0 && [violation_count $route_drc] == 0} {
   set input_db $::env(BUILD_DIR)/${stem}_0.odb
   source flow/common.tcl
   write_db $build_dir/$stem.odb
+  file copy -force $route_drc $::env(BUILD_DIR)/reports/${stem}_drc.rpt
   set channel [open $summary_file a]
   puts $channel "nothing to repair: the routed database is kept"
   close $channel

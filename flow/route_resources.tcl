@@ -81,9 +81,15 @@ proc channel_mouth_zones {} {
   return $zones
 }
 
-proc set_route_resources {} {
+# A layout that keeps its detailed wires gets no zones: the zones' adjustment on capacity that
+# the wires had already taken to zero wrapped to about 65,530 tracks an edge (GRT-0113,
+# GRT-0114), so the nets routed around those wires met capacity that did not exist.
+proc set_route_resources {{with_zones 1}} {
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_global_routing_layer_adjustment M2-M7 0.15
+  if {!$with_zones} {
+    return 0
+  }
   set zones [channel_mouth_zones]
   foreach zone $zones {
     set region [lmap value $zone {ord::dbu_to_microns $value}]
