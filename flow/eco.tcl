@@ -334,6 +334,27 @@ if {[info exists ::env(ECO_ROUTE_SESSION)]} {
   source flow/common.tcl
   source flow/detail_route.tcl
   set block [ord::get_db_block]
+  # Pins at which an earlier attempt's router stopped with DRT-1231: their nets' wires are
+  # taken up, and the router meets those pins as in a first route.
+  set takeup_file $::env(BUILD_DIR)/${stem}_route_takeup.txt
+  if {$mode eq "changed" && [file exists $takeup_file]} {
+    set channel [open $takeup_file]
+    foreach pin [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell for the pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set summary [open $summary_file a]
+      puts $summary "route mode changed: wire of [$net getName] taken up for the pin $pin"
+      close $summary
+    }
+    close $channel
+  }
   # The whole mode takes up the wires first and routes every net globally with the zones, as
   # the global-route stage does; the changed mode routes the nets without a wire around the
   # others (no zones, see flow/route_resources.tcl).
@@ -410,19 +431,41 @@ if {[llength $names] == 0 && [violation_count $route_drc] == 0} {
 # - whole: every signal and clock wire is taken up and the whole layout is routed again.
 # ECO_ROUTE=changed tries the first and, if its router stops or leaves a violation, goes on
 # to the second; ECO_ROUTE=whole runs the second alone.
-set route_modes [dict get {changed {changed whole} whole {whole}} $::env(ECO_ROUTE)]
+# A changed route that stops with DRT-1231 is tried again with the failing pin's net taken up,
+# twice at most, as a first route meets every pin without a wire; any other stop goes on to the
+# whole mode.
+set takeup_file $::env(BUILD_DIR)/${stem}_route_takeup.txt
+file delete $takeup_file
+set attempts [dict get {changed {changed changed changed whole} whole {whole}} $::env(ECO_ROUTE)]
 set routed ""
-foreach mode $route_modes {
-  set log $::env(BUILD_DIR)/reports/${stem}_route_$mode.log
+set index 0
+set changed_failed 0
+foreach mode $attempts {
+  if {$mode eq "changed" && $changed_failed} {
+    continue
+  }
+  set log $::env(BUILD_DIR)/reports/${stem}_route_[incr index]_$mode.log
   if {![catch {exec env ECO_ROUTE_SESSION=$mode/$input openroad -exit -no_init -threads $::env(THREADS) flow/eco.tcl >& $log}]} {
     set routed $mode
     break
   }
-  set last "no error line in $log"
-  catch {set last [lindex [split [string trim [exec grep -E {ERROR} $log]] "\n"] end]}
-  set channel [open $summary_file a]
-  puts $channel "route of mode $mode failed ($last)"
+  set channel [open $log]
+  set text [read $channel]
   close $channel
+  set last "no error line in $log"
+  regexp {[^\n]*ERROR[^\n]*} $text last
+  set channel [open $summary_file a]
+  puts $channel "route attempt $index, mode $mode, failed ($last)"
+  close $channel
+  if {$mode eq "changed"} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      set channel [open $takeup_file a]
+      puts $channel $pin
+      close $channel
+    } else {
+      set changed_failed 1
+    }
+  }
 }
 if {$routed eq ""} {
   error "eco: no route mode completed (see $summary_file)"
