@@ -99,6 +99,32 @@ ECO changes
 - ECO rounds (``make eco2``): a second round repairs the first round's layout from its own extraction, and routes only the nets it changed, keeping every other wire, so that the layout keeps the extraction that its sessions timed. It routes the whole layout again only if that route stops (DRT-1231) or leaves a violation.
 - The nets that earlier sessions changed are routed globally in each setup and hold session, around the wires of every other net as the route session will route them, and are timed on those routes (written as a SPEF and read over the extraction). The first try repaired inside an incremental global route, and the resizer stopped at a net with a wire and no global route (RSZ-0074); so the nets that a session changes are still timed on placement estimates while it repairs, and setup is repaired in two sessions, the second seeing the first one's nets on their routes.
 
+Eco 10: the second round on eco 9
+---------------------------------
+
+The second round (``make eco2``) was started from eco 9's routed database. Its first three starts stopped, and each stop was fixed before the next: repairing inside an incremental global route stopped at a net with a wire and no global route (RSZ-0074); an empty list of changed nets gave an empty SPEF that OpenSTA refused; and the first setup session's repeaters took the names of eco 9's (ODB-0440, design review R19). The review of these changes then showed that the filter had kept none of the global-route estimates (R20) and that the channel-mouth zones wrapped the capacity of edges that kept wires already filled (R21), and the fourth start ran with both fixed (5170fc9). Its repair sessions, with the nets changed by earlier sessions timed on their global routes:
+
+.. code-block:: text
+
+   session           changed nets on     SS setup before     repair                                              after
+                     global routes
+   setup 1           none                -301.1 ps (451)     302 -> 283 slew pins, 149 repeaters, 309 cells     +10.1 -> +10.4 ps (estimates)
+   setup 2           873                 -171.8 ps (478)     166 -> 152 slew pins, 73 repeaters, 82 cells       +12.1 ps (estimates)
+   func FF hold      1,004 of 1,104      FF hold -6.0 ps     2 cells                                             +5.3 ps
+   func SS hold      1,008 of 1,108      SS setup -91.5 ps (257), platform wires
+   shift FF hold     1,008 of 1,108      FF hold +2.6 ps     2 cells                                             +8.0 ps
+   shift SS hold     1,010 of 1,112      no miss
+
+The second setup session saw what the first one's nets cost once routed (-171.8 ps), and repaired to +12.1 ps on placement estimates again; the next session, with the second one's nets on their global routes, read -91.5 ps. So the repairs do not yet converge on the routes that they cause. The global routes of these sessions showed no capacity warning.
+
+The changed route (1,010 nets globally routed, no overflow, 104,307 um) kept every other wire. Its detailed router reported 18,689 violations at 80% of its first iteration and stopped at 90% (18 minutes, 42.7 GB) with DRT-1231 on ``u_packer.buffer_group[2].data[226]/SE``, whose scan-enable net kept its wire, as in eco 2, 3 and 6. The ECO now takes up such a pin's net and tries the changed route again, twice at most, before it routes the whole layout. Eco 10's route was resumed that way by hand from the last repair database (``6_eco2_7.odb``), with ``net16346`` taken up.
+
+Other observations
+------------------
+
+- The global-route stage's logs (groute 9, g10) hold 143 GRT-0114 warnings of capacity wrapped below zero at the start of its global route, after the constraints are read. A global route of the same tree database in a session without the constraints shows none, with or without the channel-mouth zones. Their source was not found.
+- A prepared RTL change is on the branch ``gather-select`` (fb083fe): the bank select of each read lane registered as eight copies, each driving one 32-bit slice of ``in_data``, kept apart in synthesis. The RTL checks pass on it (``signoff run --only lock,design,bench,coverage,mutants``: bench 17 of 17, coverage 100% of lines and branches, the same mutant survivors) and the worst placed path into ``in_data`` goes from +112.0 to +144.5 ps (a scratch placement of each). A one-hot select with an AND-OR mux placed that path at +211.3 ps but pulled the bank read registers off their SRAMs (overflow 1,143 to 3,519) and was dropped. A formal equivalence of the old and new gather left 68 of 4,289 points unproven (an internal memory read register paired by name). It has not been taken through the tree, routing or gate-level runs, and main does not carry it.
+
 Not done or not checked
 -----------------------
 

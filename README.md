@@ -83,7 +83,9 @@ Not made, with the reason:
 - The scan re-stitch after the tree stops if a chain would change its clock root (flow/scan.tcl), but that stop has not been seen to fire on a bad input.
 - The packer's beat select (`u_packer.send_beat`) drives the mux of all 1,024 packet data bits and limits the clk_core to clk_tx paths. Placement cannot shorten it; a duplicated select would need an RTL change.
 - The scan inputs miss hold by about 77 ps before repair, since each chain now starts at its latest leaf. Hold repair must take them.
-- The ECO does not reroute only what it changed. Its detailed route stopped three times with DRT-1231 on the scan-enable pin of an SDFHx1 whose net kept its wire (eco 2, eco 3, eco 6); a rule taking up the nets of pins whose access point lies at a router tile edge covered the first two but not the third, whose shapes cross the edge. The ECO now takes up every signal and clock wire and routes the whole layout again on its global routes, at the cost of a detailed route from scratch (about two hours). Its repair sessions time the nets they change on placement estimates, and nothing times the ECO's own route before the final stage.
+- The ECO's repairs make nets that the route then lays far longer than the repairs assumed. Eco 9's design repair put a BUFx12f 88 um from its four mux loads, the route laid its net with 80.4 fF through the pin channel's traffic, and final 10 read -301.1 ps at SS where the repair session had read +10.1 ps. The ECO now times the nets changed by earlier sessions on their global routes, but a session still repairs on placement estimates (repairing inside an incremental global route stopped at RSZ-0074), so it repairs setup twice: in eco 10 the second setup session found the first one's nets at -171.8 ps on their global routes and repaired to +12.1 ps, and the next session read -91.5 ps again with the second one's nets routed. The repairs do not converge on the routes they cause.
+- The ECO's route stops with DRT-1231 on a scan-enable pin whose net kept its wire (eco 2, 3 and 6 in the earlier partial routes, eco 10's changed route at 90% of its first iteration on u_packer.buffer_group[2].data[226]/SE). The changed route now takes up that pin's net and tries again, twice at most, and otherwise routes the whole layout again, which costs a detailed route from scratch (about 1 h 40 min). Nothing times the ECO's own route before the final stage.
+- The global-route stage's logs (groute 9, g10) hold 143 warnings of capacity wrapped below zero (GRT-0114) at the start of its global route, which runs after the constraints are read. A global route of the same tree database in a session without the constraints shows none, with or without the channel-mouth zones. Their source, and which edges they wrap, were not found.
 - The lane data nets into the OA222 muxes of the pin channels are routed up to 2.7 times their Manhattan length past the channel-mouth zones (net12513: 234 um for about 86 um, behind a BUFx2), so their slew on the routed extraction runs far past the estimate that design repair works from. The ECO's design repair with 20% margins and one midpoint repeater a net took signoff 3's 615 pins at SS to 30 in signoff 4, but the worst repeater input still sees 616 ps. The detours themselves, and the same long wires on the gather paths that miss setup, are not yet fixed at their cause.
 - Clock nets are not held to M5 to M7 at global route (design review R13): the leaf and gate nets run mostly on M2 and M3, and two upper tree nets have length on M2 and M4.
 - Two M4 spacing violations at the SRAM edges of banks 0 and 7 stayed through 22 router iterations in route 1. Their cause (abutting banks) is fixed in the floorplan by a gap of one M4 pitch, but no routed layout shows it yet. The first fix, a gap of one row, put the lower banks' pins off the M4 tracks and was one of the causes of routes 2 and 3 failing; the floorplan check now tests every macro pin against the tracks.
