@@ -108,7 +108,7 @@ The second round (``make eco2``) was started from eco 9's routed database. Its f
 
    session           changed nets on     SS setup before     repair                                              after
                      global routes
-   setup 1           none                -301.1 ps (451)     302 -> 283 slew pins, 149 repeaters, 309 cells     +10.1 -> +10.4 ps (estimates)
+   setup 1           none                -301.1 ps (451)     302 -> 283 slew pins, 149 repeaters, 309 cells     +10.4 ps (estimates)
    setup 2           873                 -171.8 ps (478)     166 -> 152 slew pins, 73 repeaters, 82 cells       +12.1 ps (estimates)
    func FF hold      1,004 of 1,104      FF hold -6.0 ps     2 cells                                             +5.3 ps
    func SS hold      1,008 of 1,108      SS setup -91.5 ps (257), platform wires
