@@ -119,6 +119,13 @@ The second setup session saw what the first one's nets cost once routed (-171.8 
 
 The changed route (1,010 nets globally routed, no overflow, 104,307 um) kept every other wire. Its detailed router reported 18,689 violations at 80% of its first iteration and stopped at 90% (18 minutes, 42.7 GB) with DRT-1231 on ``u_packer.buffer_group[2].data[226]/SE``, whose scan-enable net kept its wire, as in eco 2, 3 and 6. The ECO now takes up such a pin's net and tries the changed route again, twice at most, before it routes the whole layout. Eco 10's route was resumed that way by hand from the last repair database (``6_eco2_7.odb``), with ``net16346`` taken up.
 
+.. code-block:: text
+
+   second try (net16346 taken up)    23,942 violations after iteration 0, 1,353 after iteration 1 (21 min, peak 43.8 GB)
+                                     DRT-1231 at 70% of iteration 2 on g_bank[4].u_bank.write_data[100]/SI
+
+The second try stopped on another pin whose net kept its wire, in the third iteration, whose tiles are shifted against the first's. A third try would have started again from the repair database, and was not run, to land the session with nothing running. So eco 10 has no routed layout, and its final stage and sign-off were not run. The retry does not make the changed route dependable: each stop costs 20 to 60 minutes, and the pins differ from try to try.
+
 Other observations
 ------------------
 
@@ -132,3 +139,5 @@ Not done or not checked
 - The calibration was fitted on route 8 alone, at SS, in func.
 - G10's stage did not run as one make target to its end: its main session was ended for memory and resumed by hand.
 - The hold miss of final 10 lies on a scan link that the ECO's fast hold session did not see before its route laid every wire again.
+- Eco 10 has no routed layout: its changed route stopped twice with DRT-1231 and was not run a third time.
+- The flow does not yet fail a session on GRT-0113 or GRT-0114 warnings (design review R21's cover).

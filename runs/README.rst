@@ -586,3 +586,13 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - n/a
      - clock report on the stage's guides: every target met 10 ps inside at SS and FF
      - 14_eco_9_and_routed_wire_calibration.rst
+   * - eco 10
+     - 71b4953
+     - second ECO round (``make eco2``) on eco 9: the changed nets timed on their global routes, setup repaired twice; changed route stopped by DRT-1231 at 90% of its first iteration, then resumed by hand with that pin's net taken up
+     - -91.5 ps, 257 endpoints, in the SS hold session (changed nets on their global routes)
+     - -9.73 ns
+     - FF +5.3 ps func, +8.0 ps shift, after 4 cells
+     - 0 at global route (1,010 nets)
+     - first try: 18,689 at 80% of iteration 0, then DRT-1231; second try: 23,942 and 1,353 after iterations 0 and 1, then DRT-1231 at 70% of iteration 2 on another pin; stopped there, no routed layout
+     - 395 cells; 302 pins over the slew limit before the first design repair, 152 after the second; 222 repeaters
+     - 14_eco_9_and_routed_wire_calibration.rst

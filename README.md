@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the routed layout of route 8 (final 8, runs/12_south_spine_and_eco_tile_edges.rst; signal metals M1 to M7 of the final GDS, made by `make layout-picture`; the SRAMs have no layout in the kit and show empty).
 
-**Status: not signed off.** The new netlist (71b4953) routes cleanly with the south-spine core tree (route 8), and on its routed extraction every clock target is met at SS and FF. The first complete sign-off run on a layout after the ECO (signoff 5, on final 10 from eco 9) reads SIGNOFF FAIL: setup at -301.1 ps on 451 endpoints at SS, hold at -6.0 ps on 2 endpoints at FF, 302 slew pins at SS and one clock pin at 63.3 ps; LVS, parasitics, routing, DRC, gate-level runs, power and IR pass (runs/14_eco_9_and_routed_wire_calibration.rst). The worst setup paths run through nets that the ECO's repairs made and timed on placement estimates, which the route then laid through the busy channel mouths (80.4 fF for an 88 um span). Two causes were measured and changed in the flow: the global-route estimate reads 80 ps optimistic against the routed extraction (the router's coupling and vias), so design and setup repair at global route now run on wires scaled by 1.15; and the ECO now times the nets changed by earlier sessions on their global routes and repairs setup twice, with a second round (`make eco2`) that routes only the nets it changes. Neither has yet reached a signed-off layout. `signoff/pending` lists each open item with its figure.
+**Status: not signed off.** The new netlist (71b4953) routes cleanly with the south-spine core tree (route 8), and on its routed extraction every clock target is met at SS and FF. The first complete sign-off run on a layout after the ECO (signoff 5, on final 10 from eco 9) reads SIGNOFF FAIL: setup at -301.1 ps on 451 endpoints at SS, hold at -6.0 ps on 2 endpoints at FF, 302 slew pins at SS and one clock pin at 63.3 ps; LVS, parasitics, routing, DRC, gate-level runs, power and IR pass (runs/14_eco_9_and_routed_wire_calibration.rst). The worst setup paths run through nets that the ECO's repairs made and timed on placement estimates, which the route then laid through the busy channel mouths (80.4 fF for an 88 um span). Two causes were measured and changed in the flow: the global-route estimate reads 80 ps optimistic against the routed extraction (the router's coupling and vias), so design and setup repair at global route now run on wires scaled by 1.15; and the ECO now times the nets changed by earlier sessions on their global routes and repairs setup twice, with a second round (`make eco2`) that routes only the nets it changes. Neither has yet reached a routed layout: the second round on eco 9 (eco 10) read -91.5 ps at SS after its repairs on the changed nets' global routes, and its route stopped twice on DRT-1231. `signoff/pending` lists each open item with its figure.
 
 ## RTL freeze
 
@@ -84,7 +84,7 @@ Not made, with the reason:
 - The packer's beat select (`u_packer.send_beat`) drives the mux of all 1,024 packet data bits and limits the clk_core to clk_tx paths. Placement cannot shorten it; a duplicated select would need an RTL change.
 - The scan inputs miss hold by about 77 ps before repair, since each chain now starts at its latest leaf. Hold repair must take them.
 - The ECO's repairs make nets that the route then lays far longer than the repairs assumed. Eco 9's design repair put a BUFx12f 88 um from its four mux loads, the route laid its net with 80.4 fF through the pin channel's traffic, and final 10 read -301.1 ps at SS where the repair session had read +10.1 ps. The ECO now times the nets changed by earlier sessions on their global routes, but a session still repairs on placement estimates (repairing inside an incremental global route stopped at RSZ-0074), so it repairs setup twice: in eco 10 the second setup session found the first one's nets at -171.8 ps on their global routes and repaired to +12.1 ps, and the next session read -91.5 ps again with the second one's nets routed. The repairs do not converge on the routes they cause.
-- The ECO's route stops with DRT-1231 on a scan-enable pin whose net kept its wire (eco 2, 3 and 6 in the earlier partial routes, eco 10's changed route at 90% of its first iteration on u_packer.buffer_group[2].data[226]/SE). The changed route now takes up that pin's net and tries again, twice at most, and otherwise routes the whole layout again, which costs a detailed route from scratch (about 1 h 40 min). Nothing times the ECO's own route before the final stage.
+- The ECO's route stops with DRT-1231 on a scan-enable pin whose net kept its wire (eco 2, 3 and 6 in the earlier partial routes, eco 10's changed route at 90% of its first iteration on u_packer.buffer_group[2].data[226]/SE). The changed route now takes up that pin's net and tries again, twice at most, and otherwise routes the whole layout again, which costs a detailed route from scratch (about 1 h 40 min). In eco 10 the second try stopped again, at 70% of its third iteration on another pin (g_bank[4].u_bank.write_data[100]/SI), so the retry is not dependable, and eco 10 has no routed layout. Nothing times the ECO's own route before the final stage.
 - The global-route stage's logs (groute 9, g10) hold 143 warnings of capacity wrapped below zero (GRT-0114) at the start of its global route, which runs after the constraints are read. A global route of the same tree database in a session without the constraints shows none, with or without the channel-mouth zones. Their source, and which edges they wrap, were not found.
 - The lane data nets into the OA222 muxes of the pin channels are routed up to 2.7 times their Manhattan length past the channel-mouth zones (net12513: 234 um for about 86 um, behind a BUFx2), so their slew on the routed extraction runs far past the estimate that design repair works from. The ECO's design repair with 20% margins and one midpoint repeater a net took signoff 3's 615 pins at SS to 30 in signoff 4, but the worst repeater input still sees 616 ps. The detours themselves, and the same long wires on the gather paths that miss setup, are not yet fixed at their cause.
 - Clock nets are not held to M5 to M7 at global route (design review R13): the leaf and gate nets run mostly on M2 and M3, and two upper tree nets have length on M2 and M4.
