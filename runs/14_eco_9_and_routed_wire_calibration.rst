@@ -47,6 +47,8 @@ Signoff 5
 
 Gate-level runs (24 of 24), equivalence, DRC on the drawn windows, routing, power, IR, mutants and the rest passed. signoff/pending now lists setup, hold, data slew and clock-pin slew with these figures, and its rows for LVS, parasitics and the record are removed.
 
+With the new pending list, ``signoff run --only slack,electrical,clocks,lvs,parasitics`` on final 10 (signoff 5p, 24 minutes) read SIGNOFF PARTIAL: lvs and parasitics pass, and slack, electrical and clocks are open, every miss under its row.
+
 Global-route timing against the routed extraction
 -------------------------------------------------
 
