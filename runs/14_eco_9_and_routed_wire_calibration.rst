@@ -80,7 +80,7 @@ flow/wire_calibration.tcl scales the platform's M2 to M7 and signal wire values 
 G10: a calibrated global route of the cts 13 tree
 -------------------------------------------------
 
-The global-route stage with the calibration was run in a build folder of its own (4 threads) from the tree of cts 13, the committed tree script's. Its main session was ended for lack of memory beside eco 9's detailed route after the first hold session (its OOM score was raised for that), and the three other hold sessions, the check session and the clock reports were run again from its saved databases with the same scripts:
+The global-route stage with the calibration was run in a build folder of its own (4 threads) from the tree of cts 13, the committed tree script's. Its main session was ended for lack of memory beside eco 9's detailed route after the first hold session (its OOM score was raised for that), and the three other hold sessions, the check session and the clock reports were run again outside make from its saved databases with the same scripts:
 
 .. code-block:: text
 
@@ -119,7 +119,7 @@ The second round (``make eco2``) was started from eco 9's routed database. Its f
 
 The second setup session saw what the first one's nets cost once routed (-171.8 ps), and repaired to +12.1 ps on placement estimates again; the next session, with the second one's nets on their global routes, read -91.5 ps. So the repairs do not yet converge on the routes that they cause. The global routes of these sessions showed no capacity warning.
 
-The changed route (1,010 nets globally routed, no overflow, 104,307 um) kept every other wire. Its detailed router reported 18,689 violations at 80% of its first iteration and stopped at 90% (18 minutes, 42.7 GB) with DRT-1231 on ``u_packer.buffer_group[2].data[226]/SE``, whose scan-enable net kept its wire, as in eco 2, 3 and 6. The ECO now takes up such a pin's net and tries the changed route again, twice at most, before it routes the whole layout. Eco 10's route was resumed that way by hand from the last repair database (``6_eco2_7.odb``), with ``net16346`` taken up.
+The changed route (1,010 nets globally routed, no overflow, 104,307 um) kept every other wire. Its detailed router reported 18,689 violations at 80% of its first iteration and stopped at 90% (18 minutes, 42.7 GB) with DRT-1231 on ``u_packer.buffer_group[2].data[226]/SE``, whose scan-enable net kept its wire, as in eco 2, 3 and 6. The ECO now takes up such a pin's net and tries the changed route again, twice at most, before it routes the whole layout. Eco 10's route was resumed that way outside make from the last repair database (``6_eco2_7.odb``), with ``net16346`` taken up.
 
 .. code-block:: text
 
@@ -139,7 +139,7 @@ Not done or not checked
 
 - No layout has yet been built with the calibrated global route and then routed; how its -58.0 ps moves in routing is not known.
 - The calibration was fitted on route 8 alone, at SS, in func.
-- G10's stage did not run as one make target to its end: its main session was ended for memory and resumed by hand.
+- G10's stage did not run as one make target to its end: its main session was ended for memory and resumed outside make.
 - The hold miss of final 10 lies on a scan link that the ECO's fast hold session did not see before its route laid every wire again.
 - Eco 10 has no routed layout: its changed route stopped twice with DRT-1231 and was not run a third time.
 - The flow does not yet fail a session on GRT-0113 or GRT-0114 warnings (design review R21's cover).

@@ -358,7 +358,7 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 09_route_causes_and_route_4.rst
    * - route 4
      - 71b4953
-     - detailed route from groute 6, stopped after iteration 1; repeated by hand for the router's report
+     - detailed route from groute 6, stopped after iteration 1; repeated outside make for the router's report
      - n/a
      - n/a
      - n/a
@@ -458,7 +458,7 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 12_south_spine_and_eco_tile_edges.rst
    * - eco 4
      - 71b4953
-     - ECO on route 7 with the tile-edge nets taken up: first iteration completed, stopped by hand in the second
+     - ECO on route 7 with the tile-edge nets taken up: first iteration completed, stopped before its end in the second
      - as eco 3
      - as eco 3
      - as eco 3
@@ -478,7 +478,7 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 12_south_spine_and_eco_tile_edges.rst
    * - eco 5
      - 71b4953
-     - ECO on route 8: repair sessions; stopped by hand before its detailed route
+     - ECO on route 8: repair sessions; stopped before its end before its detailed route
      - +0.1 ps after the setup session
      - 0
      - met before repair in every session
@@ -548,7 +548,7 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 13_flow_timing_views_and_eco_6.rst
    * - eco 8
      - 71b4953
-     - ECO on route 8 with global_route for the changed nets and check_guides; detailed route stopped by hand in its fourth iteration to end the session
+     - ECO on route 8 with global_route for the changed nets and check_guides; detailed route stopped before its end in its fourth iteration to end the session
      - +10.1 ps after the setup session (estimates)
      - 0
      - as eco 7
@@ -578,7 +578,7 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 14_eco_9_and_routed_wire_calibration.rst
    * - g10
      - 71b4953
-     - scratch global route of cts 13's tree with design and setup repair on wires scaled by 1.15 (4 threads, own build folder; main session ended for memory after its first hold session and the rest run again by hand)
+     - scratch global route of cts 13's tree with design and setup repair on wires scaled by 1.15 (4 threads, own build folder; main session ended for memory after its first hold session and the rest run again outside make)
      - -58.0 ps, 2 endpoints (platform values); -149.4 ps, 93 endpoints (scaled)
      - -62.5 ps
      - SS +28.5 ps; func 454 and shift 103 hold cells
@@ -588,7 +588,7 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 14_eco_9_and_routed_wire_calibration.rst
    * - eco 10
      - 71b4953
-     - second ECO round (``make eco2``) on eco 9: the changed nets timed on their global routes, setup repaired twice; changed route stopped by DRT-1231 at 90% of its first iteration, then resumed by hand with that pin's net taken up
+     - second ECO round (``make eco2``) on eco 9: the changed nets timed on their global routes, setup repaired twice; changed route stopped by DRT-1231 at 90% of its first iteration, then resumed outside make with that pin's net taken up
      - -91.5 ps, 257 endpoints, in the SS hold session (changed nets on their global routes)
      - -9.73 ns
      - FF +5.3 ps func, +8.0 ps shift, after 4 cells

@@ -14,7 +14,7 @@ The RTL was frozen at commit a2a3cc0. After the freeze an RTL change needs a rea
 
 ## Targets and results
 
-Figures come from the runs named in runs/README.rst: "place 3" is the placement of the frozen netlist, "cts 5" and "groute 1" its clock tree and global route, "signoff 1" the whole `signoff run` on the routed layout (final 1, from route 1 with no ECO), "own 1" the project's own checks of `make signoff` on the same layout (its steps run with `SIGNOFF_STEPS` leaving out `signoff-run`, since signoff 1 was started by hand with `--record`), and "bench" the sign-off bench run at the commit that carries this README. "route 8" is the detailed route of the new netlist with the south spine, timed on its routed extraction by the own clock report, and "signoff 3" the whole `signoff run` on final 8, which was made from route 8 without the ECO round (runs/12_south_spine_and_eco_tile_edges.rst); the rows still naming signoff 1 or own 1 were not measured again on a later layout. "signoff 5" is the whole `signoff run --record` on final 10, made after the ECO on route 8 (eco 9, runs/14_eco_9_and_routed_wire_calibration.rst).
+Figures come from the runs named in runs/README.rst: "place 3" is the placement of the frozen netlist, "cts 5" and "groute 1" its clock tree and global route, "signoff 1" the whole `signoff run` on the routed layout (final 1, from route 1 with no ECO), "own 1" the project's own checks of `make signoff` on the same layout (its steps run with `SIGNOFF_STEPS` leaving out `signoff-run`, since signoff 1 was started on its own with `--record`), and "bench" the sign-off bench run at the commit that carries this README. "route 8" is the detailed route of the new netlist with the south spine, timed on its routed extraction by the own clock report, and "signoff 3" the whole `signoff run` on final 8, which was made from route 8 without the ECO round (runs/12_south_spine_and_eco_tile_edges.rst); the rows still naming signoff 1 or own 1 were not measured again on a later layout. "signoff 5" is the whole `signoff run --record` on final 10, made after the ECO on route 8 (eco 9, runs/14_eco_9_and_routed_wire_calibration.rst).
 
 | target (specification) | limit | measured | run | status |
 |---|---|---|---|---|
@@ -117,7 +117,7 @@ The project needs the installed `signoff` command, which is its sign-off (see `s
 | `make handoff-fault` | each hand-off check on a damaged copy of its input, on which it must fail |
 | `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` in full (passes only on SIGNOFF PASS), then each check of our own below; a table of every step is written to `build/signoff/steps/summary.txt` |
 | `make clock-report-file` | the hand-off clock report, `build/flow/reports/clock_report.txt` |
-| `make layout-picture` | the routed layout picture from the final GDS, copied by hand to `runs/route_layout.png` |
+| `make layout-picture` | the routed layout picture from the final GDS, copied to `runs/route_layout.png` outside the target |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 
 `build/` is a link to a folder outside the checkout on the development machine, and a plain folder elsewhere.
