@@ -5,8 +5,15 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 ROUTE_ITERATIONS ?= 30
-# The final stage reads the database after the ECO round on the routed layout.
-FINAL_FROM ?= eco
+# The final stage reads the database after the threshold-voltage ECO on the routed layout,
+# which reads the routed layout itself (flow/vt.tcl).
+FINAL_FROM ?= vt
+VT_FROM ?= route
+# Margins of the threshold-voltage ECO (ps): setup and hold targets on the routed extraction,
+# and the setup slack under which a cell is never made slower for hold.
+VT_SETUP_MARGIN ?= 10
+VT_HOLD_MARGIN ?= 5
+VT_KEEP_SETUP ?= 30
 # Hold margin of the ECO round (ps), against the routed extraction.
 ECO_HOLD_MARGIN ?= 5
 # Setup margin of the ECO round (ps). On route 8 the setup session reached +0.1 ps, and the
@@ -33,7 +40,7 @@ REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/moreen_rob.toml
 
-.PHONY: synth floorplan pdn place cts groute route eco eco2 final layout-picture clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
+.PHONY: synth floorplan pdn place cts groute route eco eco2 vt final layout-picture clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
 	check-floorplan check-floorplan-fault four-state four-state-fault scan-shift scan-shift-fault
 FORCE:
 
@@ -104,6 +111,8 @@ ECO_SETTINGS := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_
 # falls back to the whole layout if that route stops or leaves a violation (flow/eco.tcl).
 $(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb $(ECO_INPUTS),ECO_ROUND=1 ECO_ROUTE=whole $(ECO_SETTINGS)))
 $(eval $(call stage,eco2,6_eco2.odb,$(BUILD_DIR)/6_eco.odb $(ECO_INPUTS),ECO_ROUND=2 ECO_ROUTE=changed $(ECO_SETTINGS),eco))
+$(eval $(call stage,vt,6_vt.odb,$(BUILD_DIR)/6_$(VT_FROM).odb flow/vt.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl \
+	$(SDC_FUNC) $(SDC_SHIFT),VT_FROM=$(VT_FROM) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_KEEP_SETUP=$(VT_KEEP_SETUP)))
 $(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_$(FINAL_FROM).odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # Insertion, skew and crossing-pair skew at each corner, from the final layout.

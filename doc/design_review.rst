@@ -391,3 +391,53 @@ After eco 9 and final 10, the global-route stage's design and setup repair were 
      - low
      - Fixed: a missing report stops the ECO, and a kept layout's report is copied under the round's stem.
      - a run with the report removed stops
+
+Review of the threshold-voltage ECO
+-----------------------------------
+
+The ECO on the routed layout was replaced by one that swaps cells between threshold-voltage flavours only (flow/vt.tcl), with a check that nothing else changed (scripts/check_vt_eco.py), because the repeater ECO's routes did not converge (runs/15_threshold_voltage_eco.rst). The change was given with the requirements to a reviewer who had no part in it. The reviewer worked cases in read-only sessions on route 8, the stage's session databases and scratch copies, and reported seven faults (R24 to R30). Found without fault: every master is equal across the three flavours but for the implant layers, and the Liberty views of each corner hold the same pins, directions and functions; the path cells start at the launch register and hold no tree cell, port or macro; one extraction read before the swaps gives the same slack as a fresh read after 13,942 swaps; an unparsed line of the slew report stops the session; a missing database fails the check. At TT the stage's database read +151.4 ps setup and +10.9 ps hold in func and +834.6 and +9.8 ps in shift. Not judged: the clock report on the swapped layout, clock-pin slew, pulse width and IR drop with the added SLVT leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R24
+     - The list of setup-critical cells was written with the database names, whose brackets carry backslashes, and read back through Tcl list parsing, which drops them: 58 of 272 listed cells, all registers, were never found, so hold repair could make them slower.
+     - high
+     - Fixed: the list is written as Tcl lists and read the same way, and a listed name that is not in the database stops the session.
+     - the stop; vt 1's second run wrote a byte-equal database
+   * - R25
+     - The list took only the worst path to each endpoint, so 12 cells with 11.0 to 29.1 ps of setup slack on other paths were missing from it.
+     - medium
+     - Fixed: the list holds every cell with a pin under the limit, read from the pin slack, which covers every path through the cell.
+     - the session's count of listed cells
+   * - R26
+     - The last slow session could make faster the cells that earlier sessions had made slower for hold, and no hold session ran after it.
+     - medium
+     - Fixed: cells made slower are listed and never made faster again, and both fast sessions run again after the last slow one.
+     - the stage's figures are those of the last session of each corner and mode
+   * - R27
+     - The check's wire signature kept no coordinates of patch rectangles and no wire rule, so a moved patch passed.
+     - low
+     - Fixed: the signature is the list of wire shapes (layer or via, and box) from the shape iterator.
+     - the planted fault takes up one net's wire and must fail as ``wire changed``
+   * - R28
+     - The planted fault reached only the ``resized`` branch, and the check passed when neither database had a routed net.
+     - low
+     - Fixed: the fault also takes up one wire, and a comparison of no routed net fails.
+     - ``make check-vt-eco-fault``
+   * - R29
+     - The clock gates are neither tree cells nor marked dont-touch, so a hold path ending at a gate's enable could make the gate slower and move its branch of the tree, which the stage does not time.
+     - low
+     - Fixed: a cell that drives a clock net is never swapped.
+     - none triggered on route 8
+   * - R30
+     - The stage ends without a word on what it leaves: fast shift ends at +2.4 ps under its 5 ps margin with nothing swapped, and 380 pins at SS stay over the slew limit.
+     - low
+     - Fixed: the stage prints the figures of the last session of each corner and mode. The slew misses stay in signoff/pending.
+     - the stage's log

@@ -1,4 +1,4 @@
-.PHONY: check-vt check-vt-fault check-outline check-outline-fault check-leaves check-leaves-fault clock-report-file signoff signoff-run
+.PHONY: check-vt check-vt-fault check-vt-eco check-vt-eco-fault check-outline check-outline-fault check-leaves check-leaves-fault clock-report-file signoff signoff-run
 
 OWN_CHECKS_DIR := build/ownchecks
 FINAL_DB := $(BUILD_DIR)/6_final.odb
@@ -18,6 +18,27 @@ check-vt-fault: $(VT_DB)
 	! VT_DB=$(OWN_CHECKS_DIR)/vt_damaged.odb $(OPENROAD) scripts/check_vt_share.tcl \
 		> $(OWN_CHECKS_DIR)/check_vt_fault.log 2>&1
 	grep -q '^VT FAIL SLVT is' $(OWN_CHECKS_DIR)/check_vt_fault.log
+
+# THRESHOLD-VOLTAGE ECO
+# The ECO on the routed layout may only change cells' flavours (flow/vt.tcl): same places,
+# outlines, pins and wires as the routed database it read.
+VT_ECO_BEFORE ?= $(BUILD_DIR)/6_$(VT_FROM).odb
+VT_ECO_AFTER ?= $(BUILD_DIR)/6_vt.odb
+
+check-vt-eco: $(VT_ECO_AFTER)
+	mkdir -p $(OWN_CHECKS_DIR)
+	VT_ECO_BEFORE=$(VT_ECO_BEFORE) VT_ECO_AFTER=$(VT_ECO_AFTER) \
+		$(OPENROAD) -python scripts/check_vt_eco.py 2>&1 | tee $(OWN_CHECKS_DIR)/check_vt_eco.log
+
+# The check must fail on a copy in which one buffer takes a wider master and one net loses
+# its wire.
+check-vt-eco-fault: $(VT_ECO_AFTER)
+	mkdir -p $(OWN_CHECKS_DIR)
+	DAMAGE_INPUT=$(VT_ECO_AFTER) DAMAGE_OUTPUT=$(OWN_CHECKS_DIR)/vt_eco_damaged.odb \
+		$(OPENROAD) tests/faults/vt_eco_resize.tcl > $(OWN_CHECKS_DIR)/vt_eco_damage.log 2>&1
+	! VT_ECO_BEFORE=$(VT_ECO_BEFORE) VT_ECO_AFTER=$(OWN_CHECKS_DIR)/vt_eco_damaged.odb \
+		$(OPENROAD) -python scripts/check_vt_eco.py > $(OWN_CHECKS_DIR)/check_vt_eco_fault.log 2>&1
+	grep -q '^VT-ECO FAIL 1 resized, 1 changed function, 1 wire changed' $(OWN_CHECKS_DIR)/check_vt_eco_fault.log
 
 # OUTLINE, UTILIZATION AND CELL COUNT
 OUTLINE_DB ?= $(FINAL_DB)
@@ -94,11 +115,11 @@ signoff-run:
 # any did. The steps are run through STEP_MAKE rather than a literal $(MAKE), so that
 # make -n lists them in order without running them.
 SIGNOFF_STEPS := signoff-run four-state four-state-fault bench-faults scan-shift scan-shift-fault clock-report-file \
-	check-vt check-vt-fault check-outline check-outline-fault check-leaves check-leaves-fault \
+	check-vt check-vt-fault check-vt-eco check-vt-eco-fault check-outline check-outline-fault check-leaves check-leaves-fault \
 	check-floorplan check-floorplan-fault handoff handoff-fault
 STEPS_DIR := build/signoff/steps
 STEP_MAKE = $(MAKE) --no-print-directory SCAN_DB=$(FINAL_DB)
-STEP_LINE := ^(SIGNOFF|VT|OUTLINE|LEAVES|FOUR-STATE|SCAN|BENCH FAULTS) [A-Z]|^floorplan check:|^[0-9]+ targets missed|^every target met|^handoff-[a-z-]+ +FAIL|^handoff-fault:
+STEP_LINE := ^(SIGNOFF|VT|VT-ECO|OUTLINE|LEAVES|FOUR-STATE|SCAN|BENCH FAULTS) [A-Z]|^floorplan check:|^[0-9]+ targets missed|^every target met|^handoff-[a-z-]+ +FAIL|^handoff-fault:
 
 define signoff_step
 	if $(STEP_MAKE) $(1) 2>&1 | tee $(STEPS_DIR)/$(1).log; then result=PASS; else result=FAIL; fi; \
