@@ -596,3 +596,53 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - first try: 18,689 at 80% of iteration 0, then DRT-1231; second try: 23,942 and 1,353 after iterations 0 and 1, then DRT-1231 at 70% of iteration 2 on another pin; stopped there, no routed layout
      - 395 cells; 302 pins over the slew limit before the first design repair, 152 after the second; 222 repeaters
      - 14_eco_9_and_routed_wire_calibration.rst
+   * - vt 1, final 11
+     - 71b4953
+     - threshold-voltage ECO on route 8 (``make final``, 7 sessions, 31 min), then the final stage
+     - +10.0 ps (from -147.7 ps, 355 endpoints); 2,385 cells changed flavour
+     - 0
+     - SS +18.7 ps, FF +5.3 ps func; shift SS +8.1 ps after 4 cells, FF +2.4 ps
+     - n/a
+     - wires unchanged (route 8)
+     - 380 slew pins at SS (615 before); SLVT 6.2%
+     - 15_threshold_voltage_eco.rst
+   * - signoff 6
+     - 71b4953
+     - ``signoff run --record`` on final 11 (31 min)
+     - every setup item met at SS, TT and FF
+     - 0
+     - every hold item met
+     - n/a
+     - routing, DRC and LVS met
+     - SIGNOFF FAIL only on two stale pending rows under slack; open: slew (380 pins at SS), clock-pin slew (14 pins, 119.4 ps at TT); 25 groups passed
+     - 15_threshold_voltage_eco.rst
+   * - route 9
+     - 71b4953
+     - detailed route of g10 (cts 13 tree, calibrated global route), ``make route`` in g10's folder
+     - -141.8 ps, 104 endpoints (routed extraction, before the ECO)
+     - -2.72 ns
+     - SS +21.5 ps
+     - n/a
+     - 0 after the router's iterations, 2 h 41 min, peak 42.6 GB
+     - 69 slew pins at SS
+     - 15_threshold_voltage_eco.rst
+   * - vt 2, final 12
+     - 71b4953
+     - threshold-voltage ECO on route 9, then the final stage (``make final``)
+     - +11.0 ps; 634 cells changed flavour
+     - 0
+     - SS +21.5 ps, FF +6.8 ps func; shift SS +14.7 ps, FF +2.4 ps
+     - n/a
+     - wires unchanged (route 9)
+     - 43 slew pins at SS
+     - 15_threshold_voltage_eco.rst
+   * - signoff 7
+     - 71b4953
+     - ``signoff run --record`` on final 12 (48 min)
+     - every setup item met at SS, TT and FF (+11.0 ps at SS)
+     - 0
+     - every hold item met (+2.4 ps at FF in shift)
+     - n/a
+     - routing, DRC and LVS met
+     - SIGNOFF OPEN: 27 groups passed; open: slew, 43 pins at SS on 7 nets, worst 0.715 ns; every own clock target met (clock 12)
+     - 15_threshold_voltage_eco.rst
