@@ -26,7 +26,7 @@ The stage
 Vt 1 and final 11
 -----------------
 
-``make final`` ran the stage on route 8 (vt 1, 31 minutes) and then the final stage (final 11). A second run after design review R24 to R29 below wrote a byte-equal database.
+``make final`` ran the stage on route 8 (vt 1, 14 minutes) and then the final stage (final 11). A second run after design review R24 to R30 wrote a byte-equal database.
 
 .. code-block:: text
 
@@ -52,7 +52,7 @@ The SLVT share went from 5.2% to 6.2% of the standard cells (``make check-vt``: 
 Signoff 6
 ---------
 
-``signoff run signoff/moreen_rob.toml -j 8 --record`` on final 11 (31 minutes) read SIGNOFF FAIL, with 25 groups passed:
+``signoff run signoff/moreen_rob.toml -j 8 --record`` on final 11 (41 minutes) read SIGNOFF FAIL, with 25 groups passed:
 
 .. code-block:: text
 

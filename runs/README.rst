@@ -598,7 +598,7 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 14_eco_9_and_routed_wire_calibration.rst
    * - vt 1, final 11
      - 71b4953
-     - threshold-voltage ECO on route 8 (``make final``, 7 sessions, 31 min), then the final stage
+     - threshold-voltage ECO on route 8 (``make final``, 7 sessions, 14 min), then the final stage
      - +10.0 ps (from -147.7 ps, 355 endpoints); 2,385 cells changed flavour
      - 0
      - SS +18.7 ps, FF +5.3 ps func; shift SS +8.1 ps after 4 cells, FF +2.4 ps
@@ -608,7 +608,7 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 15_threshold_voltage_eco.rst
    * - signoff 6
      - 71b4953
-     - ``signoff run --record`` on final 11 (31 min)
+     - ``signoff run --record`` on final 11 (41 min)
      - every setup item met at SS, TT and FF
      - 0
      - every hold item met
