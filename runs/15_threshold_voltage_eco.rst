@@ -110,6 +110,8 @@ runs/signoff.csv was written by this run. The own clock report on final 12 meets
 
 The 43 slew pins are the loads of 7 nets: the QN of ``u_receive.lane_data[319]`` into its six loads (52.3 fF, 0.715 ns; the worst pin at global route in g10, 0.726 ns, was left there by design repair), the repeaters ``wire23056`` and ``wire22991`` (BUFx16f) on lane data, ``place12474``, ``place9035`` and ``place8549`` (BUFx2 and BUFx3) on single long nets, and ``place14179`` (BUFx6f, 50 loads). Every driver is already SL. Each needs a repeater or a larger driver, and so a route of its nets.
 
+A scratch run then tried the smallest such repair on vt 2's database: a BUFx12f midway between the driver and its loads on each of the 7 nets (every other cell locked for the legalisation), the 7 wires taken up, a global route of the 14 nets around the kept wires (no overflow) and the detailed router. Its first iteration reported 169 violations at 40% and stopped at 50% after 11.5 minutes (41.8 GB) with DRT-1231 on ``u_gather.in_data[482]/SE``, a scan-enable pin of a net that kept its wire, as every route on kept wires since eco 2 has. So even 14 changed nets cannot yet be routed without routing the whole layout again.
+
 Not done or not checked
 -----------------------
 
