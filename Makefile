@@ -5,10 +5,14 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 ROUTE_ITERATIONS ?= 30
-# The final stage reads the database after the threshold-voltage ECO on the routed layout,
-# which reads the routed layout itself (flow/vt.tcl).
+# The final stage reads the database after the threshold-voltage ECO on the routed layout
+# (flow/vt.tcl), which reads the routed layout with repeaters on its slow nets (flow/repeat.tcl).
 FINAL_FROM ?= vt
-VT_FROM ?= route
+VT_FROM ?= repeat
+# Repeaters on routed nets over their slew limit (flow/repeat.tcl): the cell, and the share of
+# the net's largest wire slew from which a load is moved onto the repeater.
+REPEAT_BUFFER ?= BUFx12f_ASAP7_75t_R
+REPEAT_FAR_SHARE ?= 0.5
 # Margins of the threshold-voltage ECO (ps): setup and hold targets on the routed extraction,
 # and the setup slack under which a cell is never made slower for hold.
 VT_SETUP_MARGIN ?= 10
@@ -40,7 +44,7 @@ REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/moreen_rob.toml
 
-.PHONY: synth floorplan pdn place cts groute route eco eco2 vt final layout-picture clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
+.PHONY: synth floorplan pdn place cts groute route eco eco2 repeat vt final layout-picture floorplan-picture clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
 	check-floorplan check-floorplan-fault four-state four-state-fault scan-shift scan-shift-fault
 FORCE:
 
@@ -104,13 +108,15 @@ $(eval $(call stage,cts,5_cts.odb,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clo
 $(eval $(call stage,groute,6_groute.odb,$(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/wire_calibration.tcl flow/route_resources.tcl flow/tree_routes.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT),HOLD_MARGIN_FAST=$(HOLD_MARGIN_FAST) HOLD_MARGIN_SLOW=$(HOLD_MARGIN_SLOW)))
 $(eval $(call stage,route,6_route.odb,$(BUILD_DIR)/6_groute.odb flow/route.tcl flow/thin_stacks.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-ECO_INPUTS := flow/eco.tcl flow/wire_calibration.tcl flow/spef_without.awk flow/net_names.tcl flow/leaf_split.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ECO_INPUTS := flow/eco.tcl flow/macro_margins.tcl flow/wire_calibration.tcl flow/spef_without.awk flow/net_names.tcl flow/leaf_split.tcl flow/route_resources.tcl flow/detail_route.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT)
 ECO_SETTINGS := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 # ECO rounds: the first on the routed layout, the second on the first's layout and extraction.
 # The first routes the whole layout again; the second routes only the nets it changed and
 # falls back to the whole layout if that route stops or leaves a violation (flow/eco.tcl).
 $(eval $(call stage,eco,6_eco.odb,$(BUILD_DIR)/6_route.odb $(ECO_INPUTS),ECO_ROUND=1 ECO_ROUTE=whole $(ECO_SETTINGS)))
 $(eval $(call stage,eco2,6_eco2.odb,$(BUILD_DIR)/6_eco.odb $(ECO_INPUTS),ECO_ROUND=2 ECO_ROUTE=changed $(ECO_SETTINGS),eco))
+$(eval $(call stage,repeat,6_repeat.odb,$(BUILD_DIR)/6_route.odb flow/repeat.tcl flow/macro_margins.tcl flow/route_resources.tcl flow/detail_route.tcl flow/common.tcl flow/liberty.tcl \
+	$(SDC_FUNC),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) REPEAT_BUFFER=$(REPEAT_BUFFER) REPEAT_FAR_SHARE=$(REPEAT_FAR_SHARE)))
 $(eval $(call stage,vt,6_vt.odb,$(BUILD_DIR)/6_$(VT_FROM).odb flow/vt.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT),VT_FROM=$(VT_FROM) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_KEEP_SETUP=$(VT_KEEP_SETUP)))
 $(eval $(call stage,final,6_final.odb,$(BUILD_DIR)/6_$(FINAL_FROM).odb flow/final.tcl flow/timing_summary.tcl flow/common.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT)))
@@ -127,6 +133,13 @@ clock-report: $(BUILD_DIR)/6_final.odb
 layout-picture: $(BUILD_DIR)/6_final.odb
 	PICTURE_GDS=$(BUILD_DIR)/6_final.gds PICTURE_PNG=$(REPORTS)/6_final_layout.png \
 		$${PYTHON_EXE:-python3} scripts/layout_picture.py
+
+# The floorplan picture in the README: macros named, cells coloured by unit, from the final
+# database.
+floorplan-picture: $(BUILD_DIR)/6_final.odb
+	mkdir -p $(LOGS)
+	FLOORPLAN_DB=$(BUILD_DIR)/6_final.odb FLOORPLAN_PNG=$(REPORTS)/6_final_floorplan.png \
+		$(OPENROAD) -python scripts/floorplan_picture.py 2>&1 | tee $(LOGS)/floorplan_picture.log
 
 # The pin order is a hand-off file, so it is written again only on request.
 pin-order: $(NETLIST)

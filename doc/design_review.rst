@@ -441,3 +441,53 @@ The ECO on the routed layout was replaced by one that swaps cells between thresh
      - low
      - Fixed: the stage prints the figures of the last session of each corner and mode. The slew misses stay in signoff/pending.
      - the stage's log
+
+Review of the repeater stage
+----------------------------
+
+A stage that splits the routed nets still over the slew limit with one repeater each was put between the route and the threshold-voltage ECO (flow/repeat.tcl, ``make repeat``), because the ECO had made every driver of the last 43 slew pins SL and could do no more (runs/16_slew_repeaters.rst). Its first version was given with the requirements to a reviewer who had no part in it. The reviewer worked cases in read-only sessions on route 9 and the stage's global-route database, and reported seven faults (R31 to R37). Found without fault: the slew report's parser (long names, brackets and ``$`` in pin names, ps units, an unparsed line stops the session); on route 9's 23 nets every driver has one output, no net has a port, a clock pin or a tie, and no far load sits on the driver's cell; legalization moved no repeater more than 3.1 um, none into a soft blockage or outside the core; the global route routed exactly the 44 nets without a wire, covered each of their pins and touched no clock net; the extraction is read before and after the constraints (R18); the slew limit is 320 ps at SS, TT and FF, and wire slew is worst at SS; the constraints set no fanout limit. Not judged by the reviewer: the routed result, TT and FF pin by pin, and shift-mode slew as a measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R31
+     - Far loads were those at 0.8 of the limit or more, so when the driver itself was over that, every load was moved: the repeater of ``u_receive.lane_data[319]``'s QN drove all six loads, among them ``lane_data[324]/SI`` 0.3 um from the driver, and its net spanned the old net's 68.4 um box.
+     - medium
+     - Fixed: a load is far when its slew exceeds the driver's by half the net's largest excess or more (``REPEAT_FAR_SHARE``), so that the loads beside the driver stay on it. The same net's repeater now drives its four far loads from (117.4, 109.4) um.
+     - the stage's summary; the extraction of the final layout
+   * - R32
+     - The stage reads the layout before the threshold-voltage ECO, so it split 23 nets where only 7 stay over the limit once their drivers are SL, and routed 30 nets more than needed.
+     - medium
+     - Fixed: the drivers of nets over the limit are made SL first, and only nets still over it get a repeater (23 drivers made SL, 7 repeaters on route 9).
+     - the stage's summary
+   * - R33
+     - A net whose straight line from driver to loads lies inside macros at every share tried is left without a repeater (``net11837`` on route 9, across banks 3 and 4), though a point off the line would serve.
+     - low
+     - Open. Such a net is named in the summary and stays for the threshold-voltage ECO and sign-off; on route 9 the SL driver mends it.
+     - the summary's ``left:`` lines
+   * - R34
+     - The skip of clock nets trusts the database's signal type, and the two divider output nets (``u_clocks.rx_divider_clock``, ``tx_divider_clock``) are typed SIGNAL, so a slew miss there would put a repeater into a divided clock. The threshold-voltage ECO's test is the same.
+     - low
+     - Open. Neither net is near its limit on route 9.
+     - none
+   * - R35
+     - The whole route mode routes route 9's guides, made with the channel-mouth zones, together with the new nets' guides, made without them around the kept wires; some new guides run on M2 to M4 inside the zones.
+     - low
+     - Taken: the whole mode keeps route 9's guides so that the layout stays close to the one the repeaters were planned on. Its router violations and timing are judged by the stages after it.
+     - the stage's summary
+   * - R36
+     - With nets over the limit but every one skipped, the stage removed the fillers and routed the whole layout for nothing.
+     - low
+     - Fixed: with no repeater, the database is written without a route.
+     - none triggered
+   * - R37
+     - ``slew_repeater_N`` cells were counted as unrecognized by the cell classes; the documents still gave the old stage order; files of an earlier run (changed-net list, DRC report, route logs) were not removed.
+     - low
+     - Fixed: the design-repair class takes them, the README and the threshold-voltage stage's comment name the new stage, and the stage removes its earlier files first.
+     - ``make cell-classes``

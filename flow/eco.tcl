@@ -28,15 +28,7 @@ proc repeat_slow_nets {buffer report} {
   }
   close $channel
   set master [[ord::get_db] findMaster $buffer]
-  set margin [ord::microns_to_dbu 2.0]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-  }
+  set macros [macro_margins 2.0]
   set count 0
   set serial 0
   set inside 0
@@ -64,20 +56,12 @@ proc repeat_slow_nets {buffer report} {
     # then left the repeater at the macro's edge next to its driver (design review R15).
     set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
     set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
-    set x ""
-    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9} {
-      set point_x [expr {round([lindex $driver 0] + $share * ($load_x - [lindex $driver 0]))}]
-      set point_y [expr {round([lindex $driver 1] + $share * ($load_y - [lindex $driver 1]))}]
-      if {![inside_macro $macros $point_x $point_y]} {
-        set x $point_x
-        set y $point_y
-        break
-      }
-    }
-    if {$x eq ""} {
+    set point [repeater_point $macros $driver $load_x $load_y {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9}]
+    if {![llength $point]} {
       incr inside
       continue
     }
+    lassign $point x y
     # Names run on from those of earlier sessions and rounds.
     while {[$block findInst slew_repeater_$serial] ne "NULL" || [$block findNet slew_repeater_${serial}_net] ne "NULL"} {
       incr serial
@@ -97,15 +81,7 @@ proc repeat_slow_nets {buffer report} {
   return [list $count $inside]
 }
 
-proc inside_macro {macros x y} {
-  foreach box $macros {
-    lassign $box left bottom right top
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      return 1
-    }
-  }
-  return 0
-}
+source flow/macro_margins.tcl
 
 # NET NAMES
 # The first session renames every net that shares its name with a cell (see

@@ -6,10 +6,12 @@
 # failing setup paths one flavour faster, the drivers of nets over their slew limit likewise,
 # and cells on failing hold paths one flavour slower.
 #
-# Why no repeaters: the ECO rounds that added repeaters and routed them again (eco 9) read
-# +10.1 ps at SS on estimates and -301.1 ps on the routed extraction, because the route laid
-# the new nets up to four times their span around the busy middle band. Route 8 had 5.2% SLVT
-# cells against the limit of 28%; swapping 2,381 of its cells read +10.0 ps at SS there.
+# Why flavours rather than repair: the ECO rounds that added repeaters for timing and routed
+# them again (eco 9) read +10.1 ps at SS on estimates and -301.1 ps on the routed extraction,
+# because the route laid the new nets up to four times their span around the busy middle band.
+# Route 8 had 5.2% SLVT cells against the limit of 28%; swapping 2,381 of its cells read
+# +10.0 ps at SS there. Repeaters are left to the nets that no flavour can bring under the slew
+# limit, which the stage before this one splits (flow/repeat.tcl).
 #
 # One corner and one mode a session, since with both corners loaded a divided clock takes the
 # slow corner's latency at the fast one too. The driver runs the sessions in order, each on the

@@ -26,7 +26,7 @@ set classes {
   gate        "clock gate clones"         "ICG master, name other than *.u_gate"
   hold        "hold buffers"              "holdN"
   setup       "setup repair"              "rebufferN, splitN, cloneN"
-  design      "design repair"             "placeN, wireN, load_slewN, max_capN, max_lengthN, fanoutN"
+  design      "design repair"             "placeN, wireN, load_slewN, max_capN, max_lengthN, fanoutN, slew_repeater_N"
   antenna     "antenna diodes"            "ANTENNA_*"
   unknown     "unrecognized"              "none of the above"
   tap         "taps and row ends"         "LEF class CORE WELLTAP"
@@ -78,7 +78,7 @@ proc classify {inst} {
   if {[regexp {^(rebuffer|split|clone)[0-9]+$} $name]} {
     return setup
   }
-  if {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout)[0-9]+$} $name]} {
+  if {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout)[0-9]+$} $name] || [regexp {^slew_repeater_[0-9]+$} $name]} {
     return design
   }
   if {[string match ANTENNA_* $name]} {

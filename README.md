@@ -87,13 +87,14 @@ The project needs the installed `signoff` command, which is its sign-off (see `s
 | `make flow-ci` | synthesis and placement, then the floorplan check (`scripts/check_floorplan.tcl`) and the same check on a damaged copy, which must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make four-state`, `make scan-shift` | the Icarus reset check with every control output known after reset, and a pattern through all 32 scan chains of the placed netlist |
-| `make cts`, `groute`, `route`, `vt`, `final` | the later stages: clock tree with timing repair, global route with repair on wires scaled to the routed extraction, detailed route (`ROUTE_ITERATIONS`, default 30), the threshold-voltage ECO on the routed database (cells swapped between R, L and SL flavours for setup, slew and hold, one corner and mode a session, with no cell moved and no wire changed), and the final database, GDS, SPEF and Liberty views in `build/flow/handoff/`; `final` reads the database named by `FINAL_FROM` (default `vt`) |
+| `make cts`, `groute`, `route`, `repeat`, `vt`, `final` | the later stages: clock tree with timing repair, global route with repair on wires scaled to the routed extraction, detailed route (`ROUTE_ITERATIONS`, default 30), a repeater on each routed net that stays over the slew limit with an SL driver (then a route of the changed nets, or of the whole layout along the kept guides), the threshold-voltage ECO on the routed database (cells swapped between R, L and SL flavours for setup, slew and hold, one corner and mode a session, with no cell moved and no wire changed), and the final database, GDS, SPEF and Liberty views in `build/flow/handoff/`; `final` reads the database named by `FINAL_FROM` (default `vt`) |
 | `make eco`, `eco2` | the repeater ECO rounds on the routed database (leaves split at macros, setup, slew and hold repair, then a route of the changed nets or of the whole layout); not on the path to the final layout, since their routes did not converge |
 | `make handoff` | from the final database: the TT Liberty view, standalone constraints per mode and corner, the scan chain definition (STIL), the pin order as placed, the clock report and a manifest in `build/flow/handoff/`, each view read back by the tool that consumes it (Integration notes, Hand-off views) |
 | `make handoff-fault` | each hand-off check on a damaged copy of its input, on which it must fail |
 | `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` in full (passes only on SIGNOFF PASS), then each check of our own below; a table of every step is written to `build/signoff/steps/summary.txt` |
 | `make clock-report-file` | the hand-off clock report, `build/flow/reports/clock_report.txt` |
 | `make layout-picture` | the routed layout picture from the final GDS, copied to `runs/route_layout.png` outside the target |
+| `make floorplan-picture` | the floorplan picture from the final database (macros named, cells coloured by unit), copied to `runs/floorplan.png` outside the target |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 
 `build/` is a link to a folder outside the checkout on the development machine, and a plain folder elsewhere.
