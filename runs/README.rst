@@ -646,3 +646,23 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - routing, DRC and LVS met
      - SIGNOFF OPEN: 27 groups passed; open: slew, 43 pins at SS on 7 nets, worst 0.715 ns; every own clock target met (clock 12)
      - 15_threshold_voltage_eco.rst
+   * - repeat 1, vt 3, final 13
+     - 71b4953
+     - repeaters on route 9's slow nets (``make repeat``: 23 drivers made SL, 7 repeaters, a route of the 14 changed nets), the threshold-voltage ECO and the final stage (``make final``)
+     - +10.5 ps (-82.9 ps on 103 endpoints before the ECO); 602 cells changed flavour
+     - 0
+     - SS +21.9 ps, FF +7.4 ps func; shift SS +16.2 ps, FF +2.3 ps
+     - none on the 14 nets
+     - 0 after the router's iterations (second attempt, 43 min 51 s, peak 42.6 GB; the first stopped with DRT-1231)
+     - 0 slew pins at SS
+     - 16_slew_repeaters.rst
+   * - signoff 8
+     - 71b4953
+     - ``signoff run --record`` on final 13 (56 min)
+     - every setup item met at SS, TT and FF (+10.5 ps at SS)
+     - 0
+     - every hold item met (+2.3 ps at FF in shift)
+     - n/a
+     - routing, DRC and LVS met
+     - SIGNOFF PASS: 28 groups passed; slew worst 318.9 ps at SS and 319.8 ps at FF (limit 320)
+     - 16_slew_repeaters.rst
