@@ -168,14 +168,17 @@ four-state-fault:
 	! tests/four_state/run.sh tests/faults/four_state_pkt_end_reset.patch
 	grep -q '^FOUR-STATE FAIL pkt_end ' build/checks/four_state_fault/four_state.log
 
-# A pattern through every scan chain of a placed or routed database.
+# A pattern through every scan chain of a placed or routed database. The tree stage
+# restitches the chains by leaf, so a database after it is checked against the tree stage's
+# chain list, and a placed one against the placement's.
 SCAN_DB ?= $(BUILD_DIR)/4_place.odb
+SCAN_CHAINS ?= $(REPORTS)/$(if $(filter 2_% 3_% 4_%,$(notdir $(SCAN_DB))),scan_chains.txt,5_cts_scan_restitch.rpt)
 
 scan-shift: $(SCAN_DB)
-	tests/scan_shift/run.sh $(SCAN_DB)
+	SCAN_CHAINS=$(SCAN_CHAINS) tests/scan_shift/run.sh $(SCAN_DB)
 
 scan-shift-fault: $(SCAN_DB)
-	! tests/scan_shift/run.sh $(SCAN_DB) tests/faults/scan_shift_swap.tcl
+	! SCAN_CHAINS=$(SCAN_CHAINS) tests/scan_shift/run.sh $(SCAN_DB) tests/faults/scan_shift_swap.tcl
 	grep -q '^SCAN FAIL chain 3 ' build/checks/scan_shift/$(basename $(notdir $(SCAN_DB)))_fault/scan_shift.log
 
 EARLY_INPUT ?= $(BUILD_DIR)/4_place.odb

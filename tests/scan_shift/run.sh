@@ -2,20 +2,22 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-database=$(realpath "${1:-$root/build/flow/4_place.odb}")
+database=$(realpath -m "${1:-$root/build/flow/4_place.odb}")
 fault=${2:-}
-chains=$(realpath "${SCAN_CHAINS:-$root/build/flow/reports/scan_chains.txt}")
+chains=$(realpath -m "${SCAN_CHAINS:-$root/build/flow/reports/scan_chains.txt}")
 work=$root/build/checks/scan_shift/$(basename "$database" .odb)
 if [[ -n $fault ]]; then
   fault=$(realpath "$fault")
   work=${work}_fault
 fi
 
+# The work folder goes first, so that a stop on a missing input leaves no earlier log for the
+# fault target to read.
+rm -rf "$work"
+mkdir -p "$work"
 for file in "$database" "$chains"; do
   [[ -f $file ]] || { echo "missing $file" >&2; exit 1; }
 done
-rm -rf "$work"
-mkdir -p "$work"
 
 # NETLIST
 SCAN_DATABASE=$database SCAN_NETLIST=$work/netlist.v SCAN_FAULT=$fault SCAN_CHAINS=$chains \
