@@ -66,8 +66,25 @@ With signoff/pending removed (its one row, slew, had nothing left under it), ``s
 
 runs/signoff.csv was written by this run. The worst slew pins are now on other nets, within 1.2 ps of the limit at SS and 0.2 ps at FF, so the slew margin is thin.
 
+Own checks (make signoff 13)
+----------------------------
+
+``make signoff`` then ran on final 13 in the same build folder (1 h 37 min), with ``-o`` on the databases of synthesis to the tree and on route 9, since this folder holds no stamps for the stages that were copied into it (runs/15_threshold_voltage_eco.rst). Its ``signoff run`` step read SIGNOFF PASS again (29 groups passed, the record check within 2% of signoff 8), and 18 of its 19 steps passed:
+
+.. code-block:: text
+
+   four-state, bench-faults (13 of 13 runs failed on 7 patches), clock-report-file (every target met),
+   check-vt (SLVT 5.4% of 102,905 cells), check-vt-eco (602 cells changed flavour only, no wire changed),
+   check-outline, check-leaves, check-floorplan, handoff (14 steps, each standalone SDC within 0.001 ps
+   of the sign-off session), and the planted fault of each: PASS
+   scan-shift: FAIL, "missing build/flow/reports/scan_chains.txt"
+
+The scan shift check read the placement's chain list, which this folder lacked, and after the tree the chains are restitched by leaf, so that list would not have held the final order anyway. Its fault step passed only because it found the log of an earlier run: the script stopped on the missing input before clearing its work folder. Both are fixed in a515699 (the tree stage's list, ``5_cts_scan_restitch.rpt``, for any database after placement; the work folder cleared first), and the fault step was seen to fail with the list missing. With cts 13's list copied into the folder, ``make scan-shift`` and ``make scan-shift-fault`` on final 13 then passed on their own (SCAN PASS 32 chains, 597 shift cycles; the planted swap fails on chain 3). The clock report of final 13 reads clk_core 316.0, clk_rx 321.2 and clk_tx 321.0 ps of insertion at SS and 217.6, 222.8 and 206.4 ps at FF, skews within 47.8 ps, and crossing pairs within -33.9 to +32.9 ps.
+
 Not done or not checked
 -----------------------
+
+- Final 13 was not built in one ``make`` from a clean checkout: route 9's global route was resumed outside make, and synthesis to the tree were copied into the folder (runs/15_threshold_voltage_eco.rst). The release run from a clean clone was started at fa2e806 and stopped at the end of the session, before its route.
 
 - The whole-layout fallback of the stage did not run here, so its result (route 9's guides for the kept nets with the new nets' guides beside them, design review R35) is untested.
 - A net whose straight line from driver to loads lies inside macros at every point tried gets no repeater (R33), and a repeater could go into a divider's output net, which the database types as a signal (R34). Neither case arose on route 9.

@@ -666,3 +666,13 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - routing, DRC and LVS met
      - SIGNOFF PASS: 28 groups passed; slew worst 318.9 ps at SS and 319.8 ps at FF (limit 320)
      - 16_slew_repeaters.rst
+   * - make signoff 13
+     - 71b4953
+     - ``make signoff`` on final 13 with the earlier databases held (``-o``), 1 h 37 min
+     - as signoff 8
+     - 0
+     - as signoff 8
+     - n/a
+     - as signoff 8
+     - 18 of 19 steps passed; scan-shift failed on a missing chain list (fixed in a515699, then passed on its own); every own clock target met (clock 13)
+     - 16_slew_repeaters.rst

@@ -2,11 +2,11 @@
 
 Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes cells of 64 to 256 bytes from the fabric PCS on a 512-bit bus at clk_rx, stores them in eight 2 KB SRAM banks at clk_core (1.0625 GHz), restores sequence order for each of eight sources, and packs them byte-aligned onto a 1,024-bit valid/ready packet bus at clk_tx. clk_rx and clk_tx are divided by 2 and 4 from clk_core on the block, and the paths between the three clocks are timed as synchronous paths. It is one flat level, `moreen_rob`, in ASAP7 with nine SRAM macros.
 
-![Routed layout](runs/route_layout.png)
+![Floorplan of final 13](runs/floorplan.png)
 
-The picture is the routed layout of final 12 (route 9 with the threshold-voltage ECO, runs/15_threshold_voltage_eco.rst; signal metals M1 to M7 of the final GDS, made by `make layout-picture`; the SRAMs have no layout in the kit and show empty).
+The picture is the floorplan of final 13, drawn from its database by `make floorplan-picture`: the eight data banks and the descriptor register file named, and the cells coloured by the unit that their flip-flops or output cones belong to. The routed layout of the same run is in runs/route_layout.png (`make layout-picture`).
 
-**Status: not signed off.** The sign-off run on final 12 (signoff 7, 48 minutes) reads SIGNOFF OPEN: 27 groups pass, among them setup and hold at SS, TT and FF in both modes, the clock checks, LVS, DRC, routing, the gate-level runs and IR drop, and one group is open: 43 pins at SS over the 320 ps slew limit, the loads of 7 long nets, each listed in `signoff/pending`. Final 12 is route 9 (the cts 13 tree, with repair at global route on wires scaled to the routed extraction) after the threshold-voltage ECO, which swaps 634 cells between flavours and changes no wire (runs/15_threshold_voltage_eco.rst). The own clock report meets every clock target at SS and FF on its extraction. The layout was built stage by stage with `make`, but its global route was resumed outside make after a session ended for memory, and no build of it from a clean checkout has been run yet.
+**Status: signed off, not released.** `signoff run --record` on final 13 (signoff 8, 56 minutes) reads SIGNOFF PASS, with 28 groups passed and six not applicable (runs/16_slew_repeaters.rst). Final 13 is route 9 (the cts 13 tree, with repair at global route on wires scaled to the routed extraction), with repeaters on the 7 routed nets that stayed over the slew limit with SL drivers (`make repeat`, a route of the 14 changed nets only), and then the threshold-voltage ECO, which swaps 602 cells between flavours and changes no wire. Its stages from the repeaters on were built by `make`, but route 9's global route was resumed outside make after a session ended for memory, and no build of the layout from a clean checkout has been run yet. That build (`make signoff` from a clean clone) is the release run, and it has not been completed.
 
 ## RTL freeze
 
@@ -14,31 +14,31 @@ The RTL was frozen at commit a2a3cc0. After the freeze an RTL change needs a rea
 
 ## Targets and results
 
-Figures come from the runs named in runs/README.rst. "signoff 7" is the whole `signoff run --record` on final 12, which is route 9 (the cts 13 tree, the calibrated global route g10 and its detailed route) with the threshold-voltage ECO (runs/15_threshold_voltage_eco.rst); "clock 12" is the own clock report on final 12's extraction, and "bench" the sign-off bench run at the commit that carries this README. Rows naming signoff 1 or own 1 (the first routed layout, final 1) were not measured again on a later layout.
+Figures come from the runs named in runs/README.rst. "signoff 8" is the whole `signoff run --record` on final 13, which is route 9 (the cts 13 tree, the calibrated global route g10 and its detailed route) with repeaters on its 7 slowest nets and the threshold-voltage ECO (runs/16_slew_repeaters.rst); "clock 13" is the own clock report on final 13's extraction, and "bench" the sign-off bench run at the commit that carries this README. Rows naming signoff 1 or own 1 (the first routed layout, final 1) were not measured again on a later layout.
 
 | target (specification) | limit | measured | run | status |
 |---|---|---|---|---|
-| clk_core period, setup | no negative slack | met at SS, TT and FF in func and shift; +11.0 ps at SS on final 12's extraction, from -141.8 ps on 104 endpoints before the threshold-voltage ECO (signoff 5 on final 10: -301.1 ps) | signoff 7 | met |
-| hold, both modes | no negative slack | met at SS, TT and FF in func and shift; +6.8 ps at FF in func and +2.4 ps in shift on final 12's extraction (signoff 5: -6.0 ps) | signoff 7 | met |
+| clk_core period, setup | no negative slack | met at SS, TT and FF in func and shift; +10.5 ps at SS, from -82.9 ps on 103 endpoints before the threshold-voltage ECO (signoff 5 on final 10: -301.1 ps) | signoff 8 | met |
+| hold, both modes | no negative slack | met at SS, TT and FF in func and shift; +7.4 ps at FF in func and +2.3 ps in shift (signoff 5: -6.0 ps) | signoff 8 | met |
 | output hold, shift | no negative slack | met (signoff 1: -8.7 ps at FF, 21 ports) | signoff 3 | met |
 | packet_bytes_per_cycle | at least 32 | 32.00 (workload), 32.00 at 64, 80, 128, 192 and 256 bytes | bench | met |
 | first_byte_cycles | at most 32 | 32 (rows 1 to 3, worst phase) | bench | met, no margin |
 | fabric bytes per core cycle, arbitrary lengths | no credit wait | 30.54, no wait | bench | met |
 | coverage | 90% of lines and branches | 100% and 100% | bench | met |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff 1 | met |
-| gate-level runs | every run passes | 24 of 24 on the final netlist (signoff 1: 0 of 24) | signoff 7 | met |
-| clock insertion from clk_core | 350 ps clk_core, 420 ps clk_rx and clk_tx | SS: 315.2, 320.4, 321.0 ps max; FF: 216.9, 222.0, 206.4 ps (routed extraction) | clock 12 | met |
-| skew within a domain | 80 ps | clk_core 43.7 ps at SS, 34.9 at FF; clk_rx 47.0 and 47.7, clk_tx 30.9 and 20.0 | clock 12 | met |
-| crossing skew, clk_core with clk_rx and clk_tx | 80 ps | every pair within -32.2 to +33.0 ps at SS and -31.7 to +29.0 ps at FF | clock 12 | met |
-| clock pin slew | 60 ps at TT | no pin over (signoff 6 on route 8's tree: 119.4 ps, 14 pins) | signoff 7 | met |
-| data slew | Liberty's 320 ps | 43 pins over at SS, 34 at TT, 43 at FF, worst 0.715 ns at _102820_/C2, the loads of 7 nets (signoff 6 on final 11: 380 at SS; signoff 5: 302) | signoff 7 | missed |
-| SLVT share | at most 28% | 5.4% of 102,898 cells (final 12) | check-vt | met |
+| gate-level runs | every run passes | 24 of 24 on the final netlist (signoff 1: 0 of 24) | signoff 8 | met |
+| clock insertion from clk_core | 350 ps clk_core, 420 ps clk_rx and clk_tx | SS: 316.0, 321.2, 321.0 ps max; FF: 217.6, 222.8, 206.4 ps (routed extraction) | clock 13 | met |
+| skew within a domain | 80 ps | clk_core 43.6 ps at SS, 34.9 at FF; clk_rx 47.1 and 47.8, clk_tx 31.0 and 20.1 | clock 13 | met |
+| crossing skew, clk_core with clk_rx and clk_tx | 80 ps | every pair within -33.9 to +32.9 ps at SS and -33.0 to +29.0 ps at FF | clock 13 | met |
+| clock pin slew | 60 ps at TT | 53.1 ps worst, no pin over (signoff 6 on route 8's tree: 119.4 ps, 14 pins) | signoff 8 | met |
+| data slew | Liberty's 320 ps | no pin over; worst 318.9 ps at SS, 305.1 at TT, 319.8 at FF (signoff 7 on final 12: 43 pins over at SS, worst 0.715 ns) | signoff 8 | met, 0.2 ps of margin at FF |
+| SLVT share | at most 28% | 5.4% of 102,905 cells (final 13) | check-vt | met |
 | outline, starting utilization | about 2:1, 53% | 306.2 x 154.4 um, 52.9% | own 1 | met |
-| placed cells | about 100,000 (Cells and area, derived from the synthesis netlist; the requirements estimated 48,000) | 102,898 standard cells in final 12, taps, fill and decap left out; 94,752 at place 4 | check-vt, place 4 | met |
-| static IR drop | 3% per rail | 0.82% and 0.88% on the two rails, 6.16 mV worst (static, ideal supplies at the M9 pins); power 108.6 mW with the workload at TT | signoff 7 | met |
-| routing layers | signals M1 to M7, power M8 and M9 | as set; no router violation (route 9) | signoff 7 | met |
-| DRC | clean | no marker on the judged rules in the 100 windows drawn | signoff 7 | met |
-| LVS, antennas | clean | LVS 7 of 7, no open among 105,677 nets (metal traced to pins; the kit has no device deck); no antenna rules in the kit | signoff 7 | met |
+| placed cells | about 100,000 (Cells and area, derived from the synthesis netlist; the requirements estimated 48,000) | 102,905 standard cells in final 13, taps, fill and decap left out; 94,752 at place 4 | check-vt, place 4 | met |
+| static IR drop | 3% per rail | 0.83% and 0.89% on the two rails, 6.24 mV worst (static, ideal supplies at the M9 pins); power 108.6 mW with the workload at TT | signoff 8 | met |
+| routing layers | signals M1 to M7, power M8 and M9 | as set; no router violation (route 9 and the repeater route) | signoff 8 | met |
+| DRC | clean | no marker on the judged rules (258 rules of the kit's deck) | signoff 8 | met |
+| LVS, antennas | clean | LVS 7 of 7, no open among 105,684 nets (metal traced to pins; the kit has no device deck); no antenna rules in the kit | signoff 8 | met |
 | scan chains | 32, one domain each, within 10% | 32 chains of 297 to 533 flops, the longest 5.5% over an even share of 16,170 (the clk_ring domain's 297 flops make one short chain); each shifted through on the routed netlist | own 1 | met for the longest chain; the ring chain is short |
 
 The figures of the new netlist at each stage before the ECO (placement, tree, global route and routes 6 to 8) are in runs/targets_before_eco.md.
@@ -55,7 +55,7 @@ The placement picture colours the flops by clock tree: the two rx lane blocks st
 |---|---|---|---|
 | four-state reset | `four-state` | Icarus, four-state: no control output is X or Z after reset | `four-state-fault`: a patch that leaves the reset off `pkt_end` |
 | bench reset checks | `bench-faults` | each reset check of the bench fails on the RTL fault it is written for (13 runs on 7 patched copies, about 7 minutes) | the patches themselves, in tests/faults/bench |
-| scan shift | `scan-shift` | a pattern shifted through all 32 chains of the netlist written from the database; every bit comes out in order | `scan-shift-fault`: two flops of chain 3 swapped |
+| scan shift | `scan-shift` | a pattern shifted through all 32 chains of the netlist written from the database, against the placement's chain list or, after the tree, the tree stage's restitched list; every bit comes out in order | `scan-shift-fault`: two flops of chain 3 swapped |
 | clock report | `clock-report-file` | insertion from the clk_core port per clock (350 ps clk_core, 420 ps clk_rx and clk_tx), skew within each domain and at every clk_core to clk_rx and clk_core to clk_tx register pair (80 ps), at SS and FF in func; the hand-off file `build/flow/reports/clock_report.txt` | none planted: it fails on a missed target, as it did on the routed layout's five misses at SS and two at FF (own 1) |
 | clock tree leaves | `check-leaves` | every leaf buffer or clock-gate copy drives at most 24 clock pins and reaches registers on one side of each macro only; leaves under 6 pins are listed | `check-leaves-fault`: one leaf buffer takes over its neighbour's pins |
 | threshold-voltage ECO | `check-vt-eco` | the ECO's database against the routed one it read: same instances, places, orientations, outlines, pins and wire encodings, masters differing only in the flavour suffix | `check-vt-eco-fault`: one BUFx2 made a BUFx3 and one net's wire taken up |
