@@ -84,7 +84,7 @@ The scan shift check read the placement's chain list, which this folder lacked, 
 Not done or not checked
 -----------------------
 
-- Final 13 was not built in one ``make`` from a clean checkout: route 9's global route was resumed outside make, and synthesis to the tree were copied into the folder (runs/15_threshold_voltage_eco.rst). The release run from a clean clone was started at fa2e806 and stopped at the end of the session, before its route.
+- Final 13 was not built in one ``make`` from a clean checkout: route 9's global route was resumed outside make, and synthesis to the tree were copied into the folder (runs/15_threshold_voltage_eco.rst). The release run from a clean clone (``make signoff THREADS=8``, in a build folder that began empty) was started at fa2e806 and stopped after 52 minutes, at the start of its global route, with synthesis, floorplan, grid, placement and the tree done. Its clone was then brought to a26328c, whose flow scripts are the same. It is not a result.
 
 - The whole-layout fallback of the stage did not run here, so its result (route 9's guides for the kept nets with the new nets' guides beside them, design review R35) is untested.
 - A net whose straight line from driver to loads lies inside macros at every point tried gets no repeater (R33), and a repeater could go into a divider's output net, which the database types as a signal (R34). Neither case arose on route 9.
