@@ -486,7 +486,7 @@ Registers
      - 0
      - heads skipped by the timeout
 
-The counters are 32 bits and wrap. They count in the core and are cleared by the flush. The ring side holds a copy that is at most 64 clk_ring cycles old, and a read returns that copy. Once traffic stops, CELLS_IN equals CELLS_OUT + DROP_WINDOW + DROP_ERROR + DROP_SPACE. A TIMEOUT write takes effect in the core within 32 clk_ring cycles of its response. The ring-side value of TIMEOUT and the core's copy are separate, so after a ring reset alone a read returns 1024 while the core keeps the value last written.
+The counters are 32 bits and wrap. They count in the core and are cleared by the flush. The ring side holds a copy that is at most 64 clk_ring cycles old, and a read returns that copy. Once traffic stops, CELLS_IN equals CELLS_OUT + DROP_WINDOW + DROP_ERROR + DROP_SPACE. A TIMEOUT write takes effect in the core within 32 clk_ring cycles of its response, unless a ring reset comes within that time, after which the core holds the old or the new value. A core, rx or divider reset leaves TIMEOUT as the ring side holds it, and the core takes that value again within 32 clk_ring cycles after the reset ends. The ring-side value of TIMEOUT and the core's copy are separate, so after a ring reset alone a read returns 1024 while the core keeps the value last written.
 
 Resets
 ------
@@ -585,7 +585,7 @@ A flush discards every cell the block holds, its window state, the credit messag
 tx reset alone
 ~~~~~~~~~~~~~~
 
-``pkt_valid`` is low from the first clk_tx edge after ``tx_rst_n`` falls until the tx logic leaves reset. A beat that transfers at that first edge is taken. Otherwise the beat held for the packet bus is dropped and never repeated, and the block sends the beats that follow it. If the first beat after the reset begins with the continuation of a cell (no start marker at byte 0), the first end marker after the reset has ``pkt_end_err`` set. A cell cut by the dropped beat is thus seen as damaged, through that bit or through a start marker inside the open cell. Cells and credits are not affected.
+``pkt_valid`` is low from the first clk_tx edge after ``tx_rst_n`` falls until the tx logic leaves reset. A beat that transfers at that first edge is taken. Otherwise the beat held for the packet bus is dropped and never repeated, and the block sends the beats that follow it. If the first beat after the reset begins with the continuation of a cell (no start marker at byte 0), the first end marker after the reset has ``pkt_end_err`` set. A cell cut by the dropped beat is thus seen as damaged, through that bit or through a start marker inside the open cell. The first beat after the reset is loaded at the fourth clk_tx edge after ``tx_rst_n`` rises and can transfer from the fifth. Cells and credits are not affected.
 
 ring reset alone
 ~~~~~~~~~~~~~~~~

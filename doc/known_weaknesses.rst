@@ -10,7 +10,6 @@ These are the weaknesses of the design and the flow that are known and not yet f
 - Four of the 30 mutants and one of the 20 control mutants survive. None changes an output that the interface specification defines: 11 and 100 rewrite the last descriptor slot with the word it holds, 15 holds a packer clock gate open whose flops keep their own write conditions, 19 drops the reset of an end-byte field that is only read with its marker bit, and 25 moves the round-robin start after reset, where the order across sources is free.
 - The check group credit_order_after_drop has not been seen to fail on a bad input.
 - The allocator keeps its free-word bitmap and its free count apart and never compares them. Should they disagree through a logic fault, the lowest-free encoder returns word 0 and a stored chunk is overwritten without any flag.
-- Under a send-rule fault, heads are dropped for space like any other cell, since the one-word head reservation exists only in the credit accounting.
 - In ``shift`` clk_scan skips the divider flop and its buffer, so the rx, tx and ring trees landed 81 to 210 ps before the core tree (design review C1). The tree stage now delays clk_scan into those three muxes until the trees meet at SS within 7 ps (cts 8). The match is measured at SS with placement parasitics only; the own clock report runs in ``func``.
 - Until this round, OpenSTA passed no rising edge in ``shift`` through a clock gate whose test enable is 1, so the flow's shift timing and shift hold repair did not see the 7,168 gated registers (design review C2), and signoff 3 found a shift hold miss behind one. The flow now reads the sequential libraries with the gates' enable condition dropped from their CLK to GCLK arcs, as sign-off reads them (flow/liberty.tcl). The clk_scan match at the tree still leaves the gated registers out of its means and has not been measured with them.
 - The scan re-stitch after the tree stops if a chain would change its clock root (flow/scan.tcl), but that stop has not been seen to fire on a bad input.

@@ -217,7 +217,7 @@ Cell and chunk credits
 
 The fabric holds 16 cell credits for each source, one shared pool of CHUNK_POOL chunk credits, and one head reserve for each source. A cell of k chunks takes one cell credit of its source and either k chunks from the pool or, if it is the source's head and that reserve is unused, the head reserve. The fabric records for each cell whether it used the reserve, and its k.
 
-The block keeps one word per source in every bank for that source's head cell (8 words a bank). A head cell covers each bank at most once, so it can always be stored whatever the other cells hold. ALLOC_RESERVE words a bank are kept back as well, so that a credited cell always finds a free word in every bank it covers, although the pool is counted over the whole store and the start-bank rule cannot always find equally free banks.
+The credit count holds back one word per source in every bank for that source's head cell (8 words a bank). The allocator reserves no word for it. A head cell covers each bank at most once, so under the send rule a credited head always finds a word. A fabric that breaks the send rule can see a head dropped for space like any other cell. ALLOC_RESERVE words a bank are kept back as well, so that a credited cell always finds a free word in every bank it covers, although the pool is counted over the whole store and the start-bank rule cannot always find equally free banks.
 
 The window
 ~~~~~~~~~~

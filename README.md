@@ -14,12 +14,12 @@ The RTL was frozen at commit a2a3cc0. After the freeze an RTL change needs a rea
 
 ## Targets and results
 
-Figures come from the runs named in runs/README.rst. "signoff 8" is the whole `signoff run --record` on final 13, which is route 9 (the cts 13 tree, the calibrated global route g10 and its detailed route) with repeaters on its 7 slowest nets and the threshold-voltage ECO (runs/16_slew_repeaters.rst); "clock 13" is the own clock report on final 13's extraction, and "bench" the sign-off bench run at the commit that carries this README. Rows naming signoff 1 or own 1 (the first routed layout, final 1) were not measured again on a later layout.
+Figures come from the runs named in runs/README.rst. "signoff 8" is the whole `signoff run --record` on final 13, which is route 9 (the cts 13 tree, the calibrated global route g10 and its detailed route) with repeaters on its 7 slowest nets and the threshold-voltage ECO (runs/16_slew_repeaters.rst); "clock 13" is the own clock report on final 13's extraction, and "bench" the sign-off bench run at the commit that carries this README. The SRAM banks and the descriptor RAM are timed from their typical views with a 10% derate at every corner, so every figure that passes through them (setup, hold, data slew, power and IR drop) is an *estimate*. Rows naming signoff 1 or own 1 (the first routed layout, final 1) were not measured again on a later layout.
 
 | target (specification) | limit | measured | run | status |
 |---|---|---|---|---|
-| clk_core period, setup | no negative slack | met at SS, TT and FF in func and shift; +10.5 ps at SS, from -82.9 ps on 103 endpoints before the threshold-voltage ECO (signoff 5 on final 10: -301.1 ps) | signoff 8 | met |
-| hold, both modes | no negative slack | met at SS, TT and FF in func and shift; +7.4 ps at FF in func and +2.3 ps in shift (signoff 5: -6.0 ps) | signoff 8 | met |
+| clk_core period, setup | no negative slack | met at SS, TT and FF in func and shift; +10.5 ps at SS (*estimate*), from -82.9 ps on 103 endpoints before the threshold-voltage ECO (signoff 5 on final 10: -301.1 ps) | signoff 8 | met |
+| hold, both modes | no negative slack | met at SS, TT and FF in func and shift; +7.4 ps at FF in func and +2.3 ps in shift (*estimate*; signoff 5: -6.0 ps) | signoff 8 | met |
 | output hold, shift | no negative slack | met (signoff 1: -8.7 ps at FF, 21 ports) | signoff 3 | met |
 | packet_bytes_per_cycle | at least 32 | 32.00 (workload), 32.00 at 64, 80, 128, 192 and 256 bytes | bench | met |
 | first_byte_cycles | at most 32 | 32 (rows 1 to 3, worst phase) | bench | met, no margin |
@@ -31,11 +31,11 @@ Figures come from the runs named in runs/README.rst. "signoff 8" is the whole `s
 | skew within a domain | 80 ps | clk_core 43.6 ps at SS, 34.9 at FF; clk_rx 47.1 and 47.8, clk_tx 31.0 and 20.1 | clock 13 | met |
 | crossing skew, clk_core with clk_rx and clk_tx | 80 ps | every pair within -33.9 to +32.9 ps at SS and -33.0 to +29.0 ps at FF | clock 13 | met |
 | clock pin slew | 60 ps at TT | 53.1 ps worst, no pin over (signoff 6 on route 8's tree: 119.4 ps, 14 pins) | signoff 8 | met |
-| data slew | Liberty's 320 ps | no pin over; worst 318.9 ps at SS, 305.1 at TT, 319.8 at FF (signoff 7 on final 12: 43 pins over at SS, worst 0.715 ns) | signoff 8 | met, 0.2 ps of margin at FF |
+| data slew | Liberty's 320 ps | no pin over; worst 318.9 ps at SS, 305.1 at TT, 319.8 at FF (*estimate*; signoff 7 on final 12: 43 pins over at SS, worst 0.715 ns) | signoff 8 | met, 0.2 ps of margin at FF |
 | SLVT share | at most 28% | 5.4% of 102,905 cells (final 13) | check-vt | met |
 | outline, starting utilization | about 2:1, 53% | 306.2 x 154.4 um, 52.9% | own 1 | met |
 | placed cells | about 100,000 (Cells and area, derived from the synthesis netlist; the requirements estimated 48,000) | 102,905 standard cells in final 13, taps, fill and decap left out; 94,752 at place 4 | check-vt, place 4 | met |
-| static IR drop | 3% per rail | 0.83% and 0.89% on the two rails, 6.24 mV worst (static, ideal supplies at the M9 pins); power 108.6 mW with the workload at TT | signoff 8 | met |
+| static IR drop | 3% per rail | 0.83% and 0.89% on the two rails, 6.24 mV worst (static, ideal supplies at the M9 pins); power 108.6 mW with the workload at TT (*estimate*) | signoff 8 | met |
 | routing layers | signals M1 to M7, power M8 and M9 | as set; no router violation (route 9 and the repeater route) | signoff 8 | met |
 | DRC | clean | no marker on the judged rules (258 rules of the kit's deck) | signoff 8 | met |
 | LVS, antennas | clean | LVS 7 of 7, no open among 105,684 nets (metal traced to pins; the kit has no device deck); no antenna rules in the kit | signoff 8 | met |
