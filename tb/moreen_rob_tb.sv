@@ -9,6 +9,9 @@ module moreen_rob_tb;
   localparam real TREE_DELAY = 0.08;           // ns an output may trail its clock edge (clock mux models)
   localparam int SKIP_MARGIN = 48;             // core cycles a skip may trail the timeout, sent number and credit path included
   localparam int FIRST_BYTE_LIMIT = 32;        // core cycles
+  localparam int DRAIN_WAITING = 640;          // bytes of received cells above which every clk_tx edge needs a full beat
+  localparam int DRAIN_AGE = 24;               // core cycles from a cell's last beat to its launch, 18 in the budget
+  localparam int WARM_UP_EDGES = 64;           // clk_tx edges of a line-rate run before every beat must be full
 
   // PORTS
   logic          clk_core;
@@ -676,6 +679,43 @@ module moreen_rob_tb;
       fabric.plan[s].delete();
   endtask
 
+  // Short line-rate runs of the workload mix, each from an empty block
+  // The packet bus has no spare rate, so after the warm-up every clk_tx edge must carry a full beat until the
+  // fabric has no more cells to send.
+  task automatic line_rate_runs(int runs, int cells);
+    int edges;
+    int misses;
+    int stalls;
+    int missed_runs;
+    edges = 0;
+    misses = 0;
+    stalls = 0;
+    missed_runs = 0;
+    group_begin();
+    for (int run = 0; run < runs; run++) begin
+      plan_mix(cells, 8, 64, 256, 16);
+      packet.full_beats_begin(0, 0, 0, WARM_UP_EDGES);
+      repeat (4 * WARM_UP_EDGES) @(posedge clk_core);
+      fabric.credit_stalls = 0;
+      fabric.measuring = 1;
+      while (fabric.planned() > 0)
+        @(posedge clk_core);
+      packet.full_check = 0;
+      fabric.measuring = 0;
+      $display("line-rate run %0d: %0d cells, %0d clk_tx edges judged, %0d without a full beat, %0d rows waited for credit",
+               run, cells, packet.full_edges, packet.full_misses, fabric.credit_stalls);
+      edges += packet.full_edges;
+      misses += packet.full_misses;
+      stalls += fabric.credit_stalls;
+      if (packet.full_misses > 0)
+        missed_runs++;
+      wait_drained();
+    end
+    group_end("line_rate_full_beats", misses == 0 && stalls == 0 && edges >= runs * cells / 2,
+              $sformatf("(%0d of %0d judged clk_tx edges without a full beat, in %0d of %0d runs; %0d rows waited for credit)",
+                        misses, edges, missed_runs, runs, stalls));
+  endtask
+
   // O1 (256), O3 (64), S3 (80): fixed lengths at line rate
   task automatic test_fixed();
     int lengths[5] = '{64, 128, 192, 256, 80};
@@ -1034,7 +1074,7 @@ module moreen_rob_tb;
       fabric.release_at[id] = fabric.rx_count;
   endfunction
 
-  // L2, S6: head reserve under flood, crd_seq naming a head that is sent on the reserve, long back-pressure
+  // L2, S6: head reserve under flood, crd_seq naming a head that is sent on the reserve, long back-pressure, drain after it
   task automatic test_reserve();
     logic [31:0] value;
     int pool_low;
@@ -1187,6 +1227,45 @@ module moreen_rob_tb;
     packet.ready_percent = 100;
     wait_drained();
     group_end("long_backpressure", model.count_space == 0);
+    fabric.reserve_percent = 0;
+    drain_after_stalls();
+  endtask
+
+  // Drain after back-pressure at lengths that leave padding on the fabric bus
+  // The fabric keeps line rate while its credits last. Each stall of 800 to 1,500 core cycles fills the block, and in the
+  // 400 clk_tx edges after it every edge must carry a full beat while 640 bytes of received cells wait, a beat's worth of
+  // them received DRAIN_AGE core cycles or more before the launch. Once the stored cells have left, the input is slower
+  // than the packet bus, so empty edges are expected, and a block at the latency budget then still holds up to about
+  // 650 bytes in its pipeline.
+  task automatic drain_after_stalls();
+    int lengths[3] = '{65, 97, 225};
+    foreach (lengths[i]) begin
+      int rows;
+      int cells;
+      group_begin();
+      rows = (lengths[i] + 15) / 16;
+
+      // six windows at line rate, and the cells credited during each stall
+      cells = 6 * (1604 * 2 / rows + 48) + 100;
+      for (int n = 0; n < cells; n++)
+        fabric.plan_cell(n % 8, lengths[i], 0, model.DELIVER, 0);
+      packet.full_beats_begin(DRAIN_WAITING, 128, DRAIN_AGE, 0);
+      for (int round = 0; round < 6; round++) begin
+        packet.hold_low = $urandom_range(200, 375);
+        wait (packet.hold_low == 0);
+        repeat (401) @(posedge clk_tx);
+      end
+      packet.full_check = 0;
+      if (fabric.planned() == 0)
+        fail($sformatf("the fabric ran out of %0d-byte cells during the drain rounds", lengths[i]));
+      if (packet.full_misses > 0)
+        $display("drain of %0d-byte cells: the least waiting at a miss was %0d bytes", lengths[i], packet.miss_waiting_least);
+      group_end($sformatf("drain_%0d_full_beats", lengths[i]), packet.full_misses == 0 && packet.full_edges >= 120,
+                $sformatf("(%0d of %0d judged clk_tx edges without a full beat)", packet.full_misses, packet.full_edges));
+      for (int s = 0; s < 8; s++)
+        fabric.plan[s].delete();
+      wait_drained();
+    end
   endtask
 
   task automatic test_ring();
@@ -1624,7 +1703,7 @@ module moreen_rob_tb;
     write_timeout(1024);
   endtask
 
-  // Random traffic, then a random set of resets at a random time
+  // Random traffic and a random set of resets at a random time, then line-rate runs of the workload mix
   task automatic test_random();
     for (int round = 0; round < 3; round++) begin
       int choice;
@@ -1657,6 +1736,12 @@ module moreen_rob_tb;
         group_end($sformatf("random_round_%0d", round));
       end
     end
+
+    fabric.noise = 0;
+    fabric.reorder_depth = 1;
+    fabric.reserve_percent = 0;
+    packet.ready_percent = 100;
+    line_rate_runs(8, 1000);
   endtask
 
   // RUN

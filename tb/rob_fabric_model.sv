@@ -90,6 +90,11 @@ module rob_fabric_model #(
   int late_first_beats;
   int init_checks;
 
+  // RECEIVED CELLS
+  // Capture edge and length of each delivered cell's last beat, taken by the packet model's full-beat check.
+  longint received_edge[$];
+  int received_length[$];
+
   initial begin
     fab_valid = 0;
     fab_data = '0;
@@ -404,8 +409,13 @@ module rob_fabric_model #(
       fab_sop = 0;
     if (ended && started && fab_err)
       split_error_beats++;
-    if (ended_id >= 0)
+    if (ended_id >= 0) begin
       sent_done[ended_id] = 1;
+      if (moreen_rob_tb.model.cell_fate[ended_id] == moreen_rob_tb.model.DELIVER) begin
+        received_edge.push_back(moreen_rob_tb.core_cycle + 1);
+        received_length.push_back(moreen_rob_tb.model.cell_len[ended_id]);
+      end
+    end
     fab_valid = used;
   endfunction
 

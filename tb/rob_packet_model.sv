@@ -60,6 +60,23 @@ module rob_packet_model (
   int window_padded;
   longint reset_transfer_edge;
 
+  // FULL BEATS
+  bit full_check;               // judge every clk_tx edge with pkt_ready high at this one and the one before
+  int full_waiting;             // bytes of received cells that must wait at the launch edge for an edge to be judged
+  int full_age;                 // core cycles before the launch edge by which a cell counts as old
+  int full_old;                 // bytes of old cells that must wait as well
+  longint received_edge[$];
+  int received_length[$];
+  longint received_total;       // delivered cells whose last beat was captured by the launch edge
+  longint old_total;            // of those, the cells captured full_age core cycles before it or earlier
+  longint taken_total;          // payload bytes taken up to the launch edge
+  int full_skip;                // clk_tx edges still to pass before the first judged one
+  bit ready_before;
+  int beat_payload;
+  int full_edges;
+  int full_misses;
+  longint miss_waiting_least;
+
   initial begin
     pkt_ready = 0;
     open = 0;
@@ -81,6 +98,10 @@ module rob_packet_model (
     open_resets = 0;
     end_errors_seen = 0;
     held_checks = 0;
+    full_check = 0;
+    received_total = 0;
+    taken_total = 0;
+    ready_before = 0;
   end
 
   function automatic logic [39:0] markers();
@@ -114,6 +135,25 @@ module rob_packet_model (
   function automatic void clocks_restart();
     hold_low = hold_low < 1 ? 1 : hold_low;
     idle_edges = 4;
+  endfunction
+
+  // The block must be empty, so that the waiting bytes count from zero.
+  function automatic void full_beats_begin(int waiting, int old, int age, int skip);
+    full_check = 1;
+    full_waiting = waiting;
+    full_old = old;
+    full_age = age;
+    full_skip = skip;
+    full_edges = 0;
+    full_misses = 0;
+    miss_waiting_least = -1;
+    received_edge.delete();
+    received_length.delete();
+    received_total = 0;
+    old_total = 0;
+    taken_total = 0;
+    moreen_rob_tb.fabric.received_edge.delete();
+    moreen_rob_tb.fabric.received_length.delete();
   endfunction
 
   // CELL CHECK
@@ -268,6 +308,7 @@ module rob_packet_model (
     if (!open && !skipping && last_end != 127)
       padded_beats++;
     beats++;
+    beat_payload = payload;
     last_transfer_edge = transfer_edge;
     if (measuring && transfer_edge > window_from && transfer_edge <= window_to) begin
       window_bytes += payload;
@@ -279,6 +320,8 @@ module rob_packet_model (
   // CLK_TX CYCLE
   function automatic void tx_cycle();
     longint transfer_edge;
+    longint waiting;
+    longint waiting_old;
     bit ready;
     transfer_edge = moreen_rob_tb.core_cycle + 1;
 
@@ -307,10 +350,41 @@ module rob_packet_model (
       ready = $urandom_range(99) < ready_percent;
     pkt_ready = ready;
 
+    // Bytes that wait when the beat on the bus was launched, at the previous clk_tx edge
+    while (moreen_rob_tb.fabric.received_edge.size() > 0 && moreen_rob_tb.fabric.received_edge[0] <= transfer_edge - 4) begin
+      received_edge.push_back(moreen_rob_tb.fabric.received_edge.pop_front());
+      received_length.push_back(moreen_rob_tb.fabric.received_length.pop_front());
+      received_total += received_length[$];
+    end
+    while (received_edge.size() > 0 && received_edge[0] <= transfer_edge - 4 - full_age) begin
+      void'(received_edge.pop_front());
+      old_total += received_length.pop_front();
+    end
+    waiting = received_total - taken_total;
+    waiting_old = old_total - taken_total;
+
+    beat_payload = 0;
     if (pkt_valid && ready)
       take_beat(transfer_edge);
     else if (measuring && ready && transfer_edge > window_from && transfer_edge <= window_to)
       window_idle++;
+    taken_total += beat_payload;
+
+    // The first edge after pkt_ready rises is not judged, because its beat was launched during the stall.
+    if (full_skip > 0)
+      full_skip--;
+    else if (full_check && ready && ready_before && waiting >= full_waiting && waiting_old >= full_old) begin
+      full_edges++;
+      if (beat_payload < 128) begin
+        full_misses++;
+        if (miss_waiting_least < 0 || waiting < miss_waiting_least)
+          miss_waiting_least = waiting;
+        if (full_misses <= 3)
+          $display("clk_tx edge at core cycle %0d: %0d payload bytes with %0d bytes of received cells waiting",
+                   transfer_edge, beat_payload, waiting);
+      end
+    end
+    ready_before = ready;
     offered = pkt_valid && !ready;
     held_data = pkt_data;
     held_markers = markers();
@@ -323,5 +397,6 @@ module rob_packet_model (
     else begin
       pkt_ready = 0;
       offered = 0;
+      ready_before = 0;
     end
 endmodule
