@@ -45,7 +45,8 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/moreen_rob.toml
 
 .PHONY: synth floorplan pdn place cts groute route eco eco2 repeat vt final layout-picture floorplan-picture clock-report pin-order flow-ci early bench model ci print-ci-targets FORCE \
-	check-floorplan check-floorplan-fault four-state four-state-fault scan-shift scan-shift-fault
+	check-floorplan check-floorplan-fault four-state four-state-fault scan-shift scan-shift-fault \
+	check-resets check-resets-fault check-resets-netlist
 FORCE:
 
 # SYNTHESIS
@@ -168,6 +169,33 @@ four-state-fault:
 	! tests/four_state/run.sh tests/faults/four_state_pkt_end_reset.patch
 	grep -q '^FOUR-STATE FAIL pkt_end ' build/checks/four_state_fault/four_state.log
 
+# Every flop that a synchronous reset, data input or enable reaches from an asynchronously set
+# or cleared flop must be a stage of the same synchronizer, and only the hold masks may reach
+# an output. On the RTL as Yosys elaborates it, or on the synthesized netlist.
+RESETS_CHECK_DIR := build/checks/resets
+
+check-resets:
+	mkdir -p $(RESETS_CHECK_DIR)
+	scripts/check_resets.py --work $(RESETS_CHECK_DIR)/rtl 2>&1 | tee $(RESETS_CHECK_DIR)/check_resets.log
+
+check-resets-netlist: $(NETLIST)
+	mkdir -p $(RESETS_CHECK_DIR)
+	scripts/check_resets.py --netlist $(NETLIST) --work $(RESETS_CHECK_DIR)/netlist 2>&1 \
+		| tee $(RESETS_CHECK_DIR)/check_resets_netlist.log
+
+# The check must fail on a copy whose domain reset synchronizers set their last stage at
+# once, so that the synchronized resets rise away from a clock edge.
+check-resets-fault:
+	rm -rf $(RESETS_CHECK_DIR)/fault
+	mkdir -p $(RESETS_CHECK_DIR)/fault
+	cp -r rtl $(RESETS_CHECK_DIR)/fault/rtl
+	patch -d $(RESETS_CHECK_DIR)/fault -p1 --quiet < tests/faults/reset_sync_set_at_once.patch
+	! scripts/check_resets.py --rtl $(RESETS_CHECK_DIR)/fault/rtl --work $(RESETS_CHECK_DIR)/fault \
+		> $(RESETS_CHECK_DIR)/check_resets_fault.log 2>&1
+	grep -q '^RESETS FAIL [0-9]* registers or outputs' $(RESETS_CHECK_DIR)/check_resets_fault.log
+	grep -q '^u_ring_node.message_valid reads register u_ring_reset' $(RESETS_CHECK_DIR)/check_resets_fault.log
+	grep -q '^u_transmit.gate.u_gate reads register u_tx_reset' $(RESETS_CHECK_DIR)/check_resets_fault.log
+
 # A pattern through every scan chain of a placed or routed database. The tree stage
 # restitches the chains by leaf, so a database after it is checked against the tree stage's
 # chain list, and a placed one against the placement's.
@@ -191,7 +219,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
 
-CI_TARGETS := bench four-state four-state-fault flow-ci early scan-shift scan-shift-fault
+CI_TARGETS := bench four-state four-state-fault check-resets check-resets-fault flow-ci check-resets-netlist early scan-shift scan-shift-fault
 
 ci: $(CI_TARGETS)
 

@@ -109,12 +109,16 @@ set_input_delay 0 -clock clk_rx [get_ports rx_rst_n]
 set_input_delay 0 -clock clk_tx [get_ports tx_rst_n]
 set_input_delay 0 -clock clk_ring [get_ports ring_rst_n]
 
-# Each reset asserts asynchronously and is released through a three-flop
-# synchronizer in its own domain, so the path from the pin only needs to settle
-# within one core period and has no hold check.
+# Each reset sets or clears the first two flops of the three-flop synchronizer
+# in its own domain at once. Its paths end at their set and clear pins, or pass
+# through them into the next stage, which samples the level as a synchronizer
+# stage. Those paths only need to settle within one core period and have no hold
+# check. The last stage has no live asynchronous pin, so any other path from a
+# reset pin stays timed.
 set async_resets [get_ports {core_rst_n rx_rst_n tx_rst_n ring_rst_n}]
-set_max_delay 941 -ignore_clock_latency -from $async_resets
-set_false_path -hold -from $async_resets
+set reset_stage_pins [get_pins {u_*_reset.g_stage*.g_set.u_flop/SETN u_*_reset.g_stage*.g_clear.u_flop/RESETN}]
+set_max_delay 941 -ignore_clock_latency -from $async_resets -through $reset_stage_pins
+set_false_path -hold -from $async_resets -through $reset_stage_pins
 
 # RING CROSSINGS
 # clk_ring is asynchronous to clk_core. Every crossing passes a two-flop

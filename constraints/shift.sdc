@@ -53,8 +53,9 @@ set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out*]
 set async_resets [get_ports {core_rst_n rx_rst_n tx_rst_n ring_rst_n}]
 set_input_delay 0 -clock clk_scan $async_resets
 
-# Each reset asserts asynchronously and is released through a three-flop
-# synchronizer, so the path from the pin only needs to settle within one core
-# period and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from $async_resets
-set_false_path -hold -from $async_resets
+# Each reset sets or clears the first two flops of its synchronizer at once.
+# Only the paths through their set and clear pins are bounded to one core period
+# without a hold check, as in functional mode.
+set reset_stage_pins [get_pins {u_*_reset.g_stage*.g_set.u_flop/SETN u_*_reset.g_stage*.g_clear.u_flop/RESETN}]
+set_max_delay 941 -ignore_clock_latency -from $async_resets -through $reset_stage_pins
+set_false_path -hold -from $async_resets -through $reset_stage_pins

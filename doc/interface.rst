@@ -491,7 +491,7 @@ The counters are 32 bits and wrap. They count in the core and are cleared by the
 Resets
 ------
 
-Every reset input is asynchronous and active low. Each is synchronized in its domain with three flops, so the logic behind it leaves reset at the third rising edge of its clock after the input rises, and the first transfer is taken at the fourth. The lengths below hold with the clocks running. In test mode the resets have no effect.
+Every reset input is asynchronous and active low, and may fall at any time. Each is synchronized in its domain with three flops. The logic behind it enters reset at the second rising edge of its clock after the input falls, or at the third if the input falls within a flop's setup time of an edge. It leaves reset at the third rising edge of its clock after the input rises, and the first transfer is taken at the fourth. The lengths below hold with the clocks running. In test mode the resets have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +533,12 @@ The table gives what each output shows while its clock is held and while the res
    * - crd_init
      - clk_rx
      - 1
-     - 1 from the first clk_rx edge after ``rx_rst_n`` falls
+     - 1 from the second clk_rx edge after ``rx_rst_n`` falls
      - scan data
    * - crd_valid
      - clk_rx
      - 0
-     - 0 from the first clk_rx edge after ``rx_rst_n`` falls
+     - 0 from the second clk_rx edge after ``rx_rst_n`` falls
      - scan data
    * - crd_src, crd_chunks, crd_seq, crd_lost
      - clk_rx
@@ -548,7 +548,7 @@ The table gives what each output shows while its clock is held and while the res
    * - pkt_valid
      - clk_tx
      - 0
-     - 0 from the first clk_tx edge after ``tx_rst_n`` falls
+     - 0 from the second clk_tx edge after ``tx_rst_n`` falls
      - scan data
    * - pkt_data, pkt_start, pkt_start_byte0/1, pkt_start_src0/1, pkt_end, pkt_end_byte0/1, pkt_end_err
      - clk_tx
@@ -558,7 +558,7 @@ The table gives what each output shows while its clock is held and while the res
    * - ring_out_valid
      - clk_ring
      - not held
-     - 0 from the first clk_ring edge after ``ring_rst_n`` falls
+     - 0 from the second clk_ring edge after ``ring_rst_n`` falls
      - scan data
    * - ring_out_data
      - clk_ring
@@ -573,7 +573,7 @@ The table gives what each output shows while its clock is held and while the res
 
 The values in the held column appear just after the clk_core edge that samples ``div_rst_n`` low, a flop and a synchronizer delay after it (about 65 ps at SS). A credit message or beat launched by a divided edge at that same core edge can therefore show on ``crd_valid`` or ``pkt_valid`` for that short time. The values stay until the logic behind the port leaves reset: ``crd_init`` until the flush is done, ``pkt_valid`` until the tx logic leaves reset. This is the only case in which an output changes away from a rising edge of its own clock. It is harmless because the fabric and the packet processor are stopped by the same divider reset. A reset asserted with the clocks running reaches an output only at an edge of that output's clock, so a running neighbour never sees a change between its edges.
 
-At power-up the chip must hold ``div_rst_n`` low together with the domain resets. The credit and packet outputs then show the held column from the first clk_core rising edge, and ``ring_out_valid`` is 0 from the first clk_ring rising edge, whatever state the flops power up in. Before those edges the outputs are not defined.
+At power-up the chip must hold ``div_rst_n`` low together with the domain resets. The credit and packet outputs then show the held column from the first clk_core rising edge, and ``ring_out_valid`` is 0 from the second clk_ring rising edge, whatever state the flops power up in. Before those edges the outputs are not defined.
 
 In shift mode (``test_mode`` high) the resets and the hold have no effect, and the other outputs change with the contents of the scan chains. These values carry no meaning, and the neighbours must ignore ``crd_*``, ``pkt_*`` and ``ring_out_*`` while ``test_mode`` is high.
 
@@ -585,12 +585,12 @@ A flush discards every cell the block holds, its window state, the credit messag
 tx reset alone
 ~~~~~~~~~~~~~~
 
-``pkt_valid`` is low from the first clk_tx edge after ``tx_rst_n`` falls until the tx logic leaves reset. A beat that transfers at that first edge is taken. Otherwise the beat held for the packet bus is dropped and never repeated, and the block sends the beats that follow it. If the first beat after the reset begins with the continuation of a cell (no start marker at byte 0), the first end marker after the reset has ``pkt_end_err`` set. A cell cut by the dropped beat is thus seen as damaged, through that bit or through a start marker inside the open cell. Cells and credits are not affected.
+``pkt_valid`` is low from the second clk_tx edge after ``tx_rst_n`` falls until the tx logic leaves reset. Up to that edge the packet bus runs as usual, and a beat that transfers at it is taken. Otherwise the beat held for the packet bus at that edge is dropped and never repeated, and the block sends the beats that follow it. If the first beat after the reset begins with the continuation of a cell (no start marker at byte 0), the first end marker after the reset has ``pkt_end_err`` set. A cell cut by the dropped beat is thus seen as damaged, through that bit or through a start marker inside the open cell. Cells and credits are not affected.
 
 ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A message in flight at the reset is lost, and messages taken while the node is in reset are not forwarded. Cells, credits and counters in the core are not affected, and the counter copies are refreshed after the reset.
+The node still forwards or answers a message that it takes at the first clk_ring edge after ``ring_rst_n`` falls, and ``ring_out_valid`` is 0 from the second. Messages taken while the node is in reset are not forwarded. Cells, credits and counters in the core are not affected, and the counter copies are refreshed after the reset.
 
 Requests that meet
 ------------------

@@ -134,9 +134,13 @@ In ``func``, ``test_mode`` and ``scan_enable`` are 0. In ``shift`` both are 1 by
 Resets
 ------
 
-Each domain has its own active-low asynchronous reset input. ``rob_reset_sync`` asserts its output asynchronously and releases it through three flops of the domain's clock. Every other flop takes a synchronous active-high reset from its domain's synchronizer, because ASAP7 has no scan flop with an asynchronous reset. The synchronizers are the only asynchronous-reset flops and are not scanned. ``div_rst_n`` also holds the rx and tx synchronizers in reset, since their clocks stop while the dividers are held. In ``test_mode`` the synchronized resets are forced inactive.
+Each domain has its own active-low asynchronous reset input, synchronized by ``rob_reset_sync`` with three flops of the domain's clock. When the input falls, the first two flops are set or cleared at once. The last flop has its set and clear tied off and takes the asserted level at the next rising edge, so the synchronized reset rises just after the first edge after the input falls, and the domain's flops take it at the second. The synchronized reset falls just after the third edge after the input rises. Every other flop takes a synchronous active-high reset from its domain's synchronizer, because ASAP7 has no scan flop with an asynchronous reset. Since the synchronized reset changes only just after an edge of its own clock, every synchronous reset, enable and clock-gate enable that it reaches is a timed path, and no register can take the reset in some bits and not in others at one edge. The synchronizer flops are the only flops with asynchronous set or clear pins and are not scanned. In ``test_mode`` the synchronized resets are forced inactive.
 
-Two more synchronizers of two flops, ``u_rx_held`` on clk_rx and ``u_tx_held`` on clk_tx, are set by ``div_held`` alone. They mask ``crd_init``, ``crd_valid`` and ``pkt_valid`` while the dividers stop clk_rx and clk_tx, because the output registers see no clock edge then and would show their last or power-up values. They release one edge after the rx and tx resets have cleared those registers, so the outputs do not change at the release. The Interface specification (Outputs during reset) gives the value of every output while its clock is held.
+The last flop samples a level that can change anywhere in the period. If it goes metastable, it has at least one core period (941 ps) to settle before any flop samples the synchronized reset, which is the allowance of a two-flop synchronizer. The flops of its own domain sample it a whole period of their clock later, and the core's synchronizer of the rx reset one core period later. If it settles at the old level, it takes the new one at the next edge, and the reset acts one edge later. An input that falls within the last flop's setup time of an edge can therefore take effect at the third edge after it falls instead of the second.
+
+``div_rst_n`` also sets or clears the first two flops of the rx and tx synchronizers, since their clocks stop while the dividers are held. Their last flops take the asserted level at E0+1, the first divided edge after the release, so the rx logic is in reset from E0+3 and the tx logic from E0+5. The flush already clears the transmit register at E0+1. The core reads the rx reset into the flush through a two-flop synchronizer on clk_core, whose input also takes ``div_held`` delayed by one core cycle. ``div_held`` falls one core cycle before the rx reset rises at E0+1, so without that cycle the flush would drop for three core cycles and rise again.
+
+Two more synchronizers of three flops, ``u_rx_held`` on clk_rx and ``u_tx_held`` on clk_tx, are set at once by ``div_held`` alone, in every stage. They mask ``crd_init``, ``crd_valid`` and ``pkt_valid`` while the dividers stop clk_rx and clk_tx, because the output registers see no clock edge then and would show their last or power-up values. They are the only asynchronous paths to an output. They release just after the third edge after E0, at E0+5 on clk_rx and E0+9 on clk_tx, which is one edge after the rx and tx resets first clear those registers, so the outputs do not change at the release. The Interface specification (Outputs during reset) gives the value of every output while its clock is held.
 
 No port accepts a transfer while the logic behind it is in reset. Fabric beats are ignored while ``crd_init`` is high, ``pkt_valid`` is low during a tx reset, and ``ring_in`` is ignored during a ring reset.
 
@@ -150,7 +154,7 @@ Effect of each reset
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-The lengths hold with the clocks running. A flop needs only one edge of its reset, because the synchronizer asserts at once and releases three edges after the input rises. Each minimum length gives every clock that the reset reaches at least four edges while the input is low, which covers a reset asserted in any cycle of a transfer between clocks.
+The lengths hold with the clocks running. A domain's flops take the synchronized reset at every edge from the second after the input falls (the third if it falls within setup time of an edge) to the third after it rises. A reset of N cycles of its own clock therefore reaches its own flops at N + 1 edges at least, and a flop needs only one. Each minimum length also gives every clock that the reset reaches at least four edges while the input is low, which covers a reset asserted in any cycle of a transfer between clocks.
 
 .. list-table::
    :header-rows: 1
@@ -171,15 +175,15 @@ The lengths hold with the clocks running. A flop needs only one edge of its rese
    * - div_rst_n
      - 16 clk_core cycles
      - 15.1 ns
-     - The same flush as a core reset. clk_rx and clk_tx stop, so the rx and tx synchronizers are held asynchronously and their flops clear at the first edges after the release, while the synchronizers still hold them.
+     - The same flush as a core reset. clk_rx and clk_tx stop, so the first two flops of the rx and tx synchronizers are held asynchronously. The rx and tx flops clear at the second edge after the release (E0+3 and E0+5) and again until the synchronizers release, and the transmit register already at E0+1 by the flush.
    * - tx_rst_n
      - 8 clk_tx cycles
      - 30.1 ns
-     - Only the transmit register, which clears at the first clk_tx edge. The packer stalls because no beat is taken.
+     - Only the transmit register, which clears at the second clk_tx edge. The packer stalls because no beat is taken.
    * - ring_rst_n
      - 8 clk_ring cycles
      - 51.2 ns
-     - The ring node and the ring-side registers, which clear at the first clk_ring edge. The core side of each handshake sees the ring side at rest two core cycles later and needs no minimum.
+     - The ring node and the ring-side registers, which clear at the second clk_ring edge. The core side of each handshake sees the ring side at rest two core cycles later and needs no minimum.
 
 Data path
 ---------
@@ -246,7 +250,7 @@ Every release sends exactly one credit message, so a credit is returned exactly 
 crd_init
 ~~~~~~~~
 
-``crd_init`` is high while a core, rx or divider reset is in effect and until the flush is done. It is a clk_rx register like the rest of ``crd_*``, set by the synchronized rx reset at the next clk_rx edge and by the core flush through the core-to-rx crossing, so no path runs from ``rx_rst_n`` or ``core_rst_n`` to the pin. ``crd_valid`` is cleared in every cycle that sets ``crd_init``. While the dividers are held there is no clk_rx edge, so ``u_rx_held`` forces ``crd_init`` high and ``crd_valid`` low from just after the clk_core edge that samples ``div_rst_n`` low until E0+1. When it falls the fabric reloads 16 cell credits per source, CHUNK_POOL and the reserves, sets head(s) to 0 and restarts every source's sequence numbers at 0. The fabric sends nothing while ``crd_init`` is high, and a cell sent before ``crd_init`` rises must never arrive after it falls.
+``crd_init`` is high while a core, rx or divider reset is in effect and until the flush is done. It is a clk_rx register like the rest of ``crd_*``, set by the synchronized rx reset at the next clk_rx edge and by the core flush through the core-to-rx crossing, so no path runs from ``rx_rst_n`` or ``core_rst_n`` to the pin. ``crd_valid`` is cleared in every cycle that sets ``crd_init``. While the dividers are held there is no clk_rx edge, so ``u_rx_held`` forces ``crd_init`` high and ``crd_valid`` low from just after the clk_core edge that samples ``div_rst_n`` low until E0+5. The clk_rx registers show the same values themselves from E0+1. When it falls the fabric reloads 16 cell credits per source, CHUNK_POOL and the reserves, sets head(s) to 0 and restarts every source's sequence numbers at 0. The fabric sends nothing while ``crd_init`` is high, and a cell sent before ``crd_init`` rises must never arrive after it falls.
 
 Sent numbers
 ~~~~~~~~~~~~

@@ -114,12 +114,12 @@ signoff-run:
 # Every step runs whatever the steps before it gave, and the target fails at the end if
 # any did. The steps are run through STEP_MAKE rather than a literal $(MAKE), so that
 # make -n lists them in order without running them.
-SIGNOFF_STEPS := signoff-run four-state four-state-fault bench-faults scan-shift scan-shift-fault clock-report-file \
+SIGNOFF_STEPS := signoff-run four-state four-state-fault check-resets check-resets-fault check-resets-netlist bench-faults scan-shift scan-shift-fault clock-report-file \
 	check-vt check-vt-fault check-vt-eco check-vt-eco-fault check-outline check-outline-fault check-leaves check-leaves-fault \
 	check-floorplan check-floorplan-fault handoff handoff-fault
 STEPS_DIR := build/signoff/steps
 STEP_MAKE = $(MAKE) --no-print-directory SCAN_DB=$(FINAL_DB)
-STEP_LINE := ^(SIGNOFF|VT|VT-ECO|OUTLINE|LEAVES|FOUR-STATE|SCAN|BENCH FAULTS) [A-Z]|^floorplan check:|^[0-9]+ targets missed|^every target met|^handoff-[a-z-]+ +FAIL|^handoff-fault:
+STEP_LINE := ^(SIGNOFF|VT|VT-ECO|OUTLINE|LEAVES|FOUR-STATE|RESETS|SCAN|BENCH FAULTS) [A-Z]|^floorplan check:|^[0-9]+ targets missed|^every target met|^handoff-[a-z-]+ +FAIL|^handoff-fault:
 
 define signoff_step
 	if $(STEP_MAKE) $(1) 2>&1 | tee $(STEPS_DIR)/$(1).log; then result=PASS; else result=FAIL; fi; \

@@ -129,11 +129,14 @@ module moreen_rob #(
   // held, so crd_init, crd_valid and pkt_valid are masked from div_held without
   // a clock. The mask ignores rx_rst_n and tx_rst_n, so that with the clocks
   // running those resets still change the outputs only after a clock edge.
-  logic rx_held;                    // released one clk_rx edge after rst_rx has acted
+  // After the hold rst_rx and rst_tx first act at the second edge of their
+  // clocks, and the masks release one edge later, at the third.
+  logic rx_held;
   logic tx_held;
 
   rob_reset_sync #(
-    .STAGES(2)
+    .STAGES(3),
+    .ASSERT_AT_ONCE(1'b1)
   ) u_rx_held (
     .clk(clk_rx_tree),
     .rst_n(1'b1),
@@ -143,7 +146,8 @@ module moreen_rob #(
   );
 
   rob_reset_sync #(
-    .STAGES(2)
+    .STAGES(3),
+    .ASSERT_AT_ONCE(1'b1)
   ) u_tx_held (
     .clk(clk_tx_tree),
     .rst_n(1'b1),
@@ -153,15 +157,24 @@ module moreen_rob #(
   );
 
   // FLUSH
-  // The rx reset asserts without a clock edge, so the core takes it through a
-  // synchronizer before it raises the flush.
+  // rst_rx rises only at E0+1, the first clk_rx edge after a divider reset,
+  // one core cycle after div_held falls. div_held_last bridges that cycle at
+  // the synchronizer input, so the flush has no break.
+  logic div_held_last;
+  logic rx_reset_core;
   logic rx_reset_seen;
   logic flush;
+
+  always_ff @(posedge clk_core_tree) begin
+    div_held_last <= div_held;
+  end
+
+  assign rx_reset_core = rst_rx || div_held_last;
 
   rob_sync u_rx_reset_sync (
     .clk(clk_core_tree),
     .rst(1'b0),
-    .d(rst_rx),
+    .d(rx_reset_core),
     .q(rx_reset_seen)
   );
 

@@ -47,35 +47,37 @@ names = ["pkt_end_err[1]"]
 reason = "only the first end marker after a tx reset can carry the error, and the first end marker of a beat is marker 0, so bit 1 is 0 by design"
 
 # CROSSINGS
-# Each asynchronous reset reaches only the three-stage synchronizer of its own domain
-# (Moreen-ROB specification, Resets). Shift mode only shifts the scan chains.
+# Each asynchronous reset reaches only the set or clear pins of the first two stages of the
+# three-stage synchronizer of its own domain (Moreen-ROB specification, Resets). The last
+# stage has its set and clear tied off and takes the reset at a clock edge, so it is not
+# listed. Shift mode only shifts the scan chains.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.g_stage[*].g_clear.u_flop", "u_core_reset.g_stage[*].g_set.u_flop"]
 modes = ["func"]
-reason = "core reset synchronizer, asserted at once and released on clk_core"
+reason = "core reset synchronizer, set or cleared at once in its first two stages, asserted at a clk_core edge by the last and released on clk_core"
 
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
 to = ["u_rx_reset.g_stage[*].g_clear.u_flop", "u_rx_reset.g_stage[*].g_set.u_flop"]
 modes = ["func"]
-reason = "rx reset synchronizer, asserted at once and released on clk_rx"
+reason = "rx reset synchronizer, set or cleared at once in its first two stages, asserted at a clk_rx edge by the last and released on clk_rx"
 
 [[crossing]]
 scheme = "reset"
 from = ["tx_rst_n"]
 to = ["u_tx_reset.g_stage[*].g_clear.u_flop", "u_tx_reset.g_stage[*].g_set.u_flop"]
 modes = ["func"]
-reason = "tx reset synchronizer, asserted at once and released on clk_tx"
+reason = "tx reset synchronizer, set or cleared at once in its first two stages, asserted at a clk_tx edge by the last and released on clk_tx"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.g_stage[*].g_clear.u_flop", "u_ring_reset.g_stage[*].g_set.u_flop"]
 modes = ["func"]
-reason = "ring reset synchronizer, asserted at once and released on clk_ring"
+reason = "ring reset synchronizer, set or cleared at once in its first two stages, asserted at a clk_ring edge by the last and released on clk_ring"
 
 # The counter snapshot (clk_core to clk_ring) and the timeout value (clk_ring to clk_core)
 # cross by a four-phase request and acknowledge, each through a two-stage synchronizer.
