@@ -392,7 +392,7 @@ Two checks run in every test:
    * - test=errors
      - drops, duplicates, lost cells, window edges, timeout races, a fabric that ignores its credits
    * - test=reserve
-     - head reserve under flood, bank skew, long back-pressure
+     - head reserve under flood, bank skew, long back-pressure, drain after back-pressure at 65, 97 and 225 bytes
    * - test=ring
      - register access, forwarding, TIMEOUT writes during traffic
    * - test=timeout
@@ -402,12 +402,17 @@ Two checks run in every test:
    * - test=crossings
      - each reset in each cycle of a transfer between clocks, from a random start
    * - test=random (two seeds)
-     - power-up at the minimum reset lengths from a random start, then random traffic and random sets of resets
+     - power-up at the minimum reset lengths from a random start, random traffic and random sets of resets, then eight line-rate runs of 1,000 cells of the workload mix
+
+Two checks judge the packet bus at every clk_tx edge, because at line rate the bus has no spare beat to make up a miss:
+
+- In the drain of test=reserve the fabric sends each of the three lengths at line rate while its credits last, and ``pkt_ready`` is held low in six windows of 200 to 375 clk_tx cycles. After each stall, every clk_tx edge with ``pkt_ready`` high must carry a full beat while at least 640 bytes of fully received cells wait, of which at least 128 bytes arrived 24 or more core cycles earlier. The first edge after ``pkt_ready`` rises is not judged, since its beat was launched during the stall.
+- Each line-rate run in test=random starts from an empty block and must carry a full beat at every clk_tx edge after 64 edges of warm-up, until the fabric has sent its last cell. No row may wait for credit.
 
 Reset tests
 ~~~~~~~~~~~
 
-Every flushing reset is followed by the same checks: ``crd_init`` is sampled high by the fourth clk_rx edge (E0+1 after a divider reset), the fabric model sends a stray cell in every clk_rx cycle while ``crd_init`` is high and none of them may be taken, no credit returns for a flushed cell, the counters read 0 plus the new traffic, every source restarts at 0 and the credits balance at the end. The lengths are the minimum lengths under Resets unless the table says otherwise.
+Every flushing reset is followed by the same checks: ``crd_init`` is sampled high at the third clk_rx edge after an rx reset falls, by the fourth after a core reset falls and from E0+1 after a divider reset, the fabric model sends a stray cell in every clk_rx cycle while ``crd_init`` is high and none of them may be taken, no credit returns for a flushed cell, the counters read 0 plus the new traffic, every source restarts at 0 and the credits balance at the end. The lengths are the minimum lengths under Resets unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -421,16 +426,16 @@ Every flushing reset is followed by the same checks: ``crd_init`` is sampled hig
      - the flush checks
    * - rx reset alone in mid-traffic
      - test=resets, rx_reset_*
-     - the flush checks
+     - the flush checks, with ``crd_init`` still low after the first clk_rx edge that follows the fall
    * - divider reset alone in mid-traffic
      - test=resets, divider_reset_*, divided_clock_phase
      - the flush checks, and the outputs change only on edges of the restarted clocks
    * - tx reset alone in mid-traffic, six times, with a beat held and with ``pkt_ready`` high
      - test=resets, tx_reset_damaged_cell, tx_reset_inside_cell
-     - ``pkt_valid`` low from the first clk_tx edge, the held beat never repeated, ``pkt_end_err`` on the first end after a continuation, stored cells and credits kept
+     - a held beat offered unchanged up to the second clk_tx edge after the fall, ``pkt_valid`` low from that edge until the next beat is loaded, the held beat never repeated, ``pkt_end_err`` on the first end after a continuation, stored cells and credits kept
    * - ring reset alone in mid-traffic
      - test=resets, ring_reset_keeps_timeout
-     - requests during the reset are not answered, TIMEOUT reads 1024, the skip of a lost head still follows the core's TIMEOUT of 300 within 48 core cycles
+     - a request taken at the first clk_ring edge after the fall is answered, ``ring_out_valid`` is low from the second, requests during the reset are not answered, TIMEOUT reads 1024, the skip of a lost head still follows the core's TIMEOUT of 300 within 48 core cycles
    * - an access in the first cycle after a core, rx or divider reset
      - every \*_recovery check
      - the fabric still holds cells when ``crd_init`` falls, sends a beat in the first clk_rx cycle after it, and that cell is delivered
@@ -454,7 +459,7 @@ Every flushing reset is followed by the same checks: ``crd_init`` is sampled hig
      - the flush checks, the tx reset checks and the first beat after it, and the clock phase after the divider reset
    * - ring reset in each clk_ring cycle of a TIMEOUT transfer, in 20 steps of two core cycles from the write response
      - test=crossings, ring_reset_in_timeout_transfer, counters_ring_reset_step_*
-     - the core uses the old or the new value (both seen), a later write reaches the core, requests during the reset are not answered, and the status copies are right after each reset
+     - the core uses the old or the new value (both seen), a later write reaches the core, a request taken at the first clk_ring edge after the fall is answered and those during the reset are not, and the status copies are right after each reset
    * - core reset in each core cycle of a TIMEOUT transfer, in 40 steps of one core cycle from the write response
      - test=crossings, core_reset_in_timeout_transfer
      - after the flush the core uses the TIMEOUT that the register holds, and the first beat after ``crd_init`` falls is taken
@@ -462,7 +467,7 @@ Every flushing reset is followed by the same checks: ``crd_init`` is sampled hig
      - test=random, random_round_*
      - the flush checks, and the whole run continues
 
-Every check added for these scenarios was seen to fail on a copy of the RTL with a small fault: a tx reset synchronizer of four stages (the first beat after a tx reset is taken 12 core cycles after the third edge, not 8), a receive stage that is not held while ``crd_init`` is high, a ring reset that leaves the TIMEOUT handshake sending, a TIMEOUT that is sent to the core only once per write, a phase counter that keeps its value while the dividers are held (test=crossings fails first after the divider reset asserted in phase 1, and test=resets at power-up, where the counter keeps its random start value), a transmit register whose valid bit has no reset, and the RTL of the frozen commit, whose credit and packet outputs show their last or power-up values while the dividers are held.
+Every check added for these scenarios was seen to fail on a copy of the RTL with a small fault: a tx reset synchronizer of four stages (the first beat after a tx reset is taken 12 core cycles after the third edge, not 8), a receive stage that is not held while ``crd_init`` is high, a ring reset that leaves the TIMEOUT handshake sending, a TIMEOUT that is sent to the core only once per write, a phase counter that keeps its value while the dividers are held (test=crossings fails first after the divider reset asserted in phase 1, and test=resets at power-up, where the counter keeps its random start value), a transmit register whose valid bit has no reset, domain reset synchronizers whose last stage is set by the input at once, so that each reset acts at the first edge after it falls (``crd_init`` rises a clk_rx edge early, a held beat is dropped a clk_tx edge early and a ring request at the first clk_ring edge goes unanswered), and the RTL of the frozen commit, whose credit and packet outputs show their last or power-up values while the dividers are held.
 
 Two limits of the bench are known:
 

@@ -182,6 +182,7 @@ module moreen_rob_tb;
   );
 
   rob_ring_model ring (
+    .clk(clk_ring),
     .strobe(ring_strobe),
     .ring_rst_n(ring_rst_n),
     .node_id(ring_node_id),
@@ -433,11 +434,12 @@ module moreen_rob_tb;
     wait (ring.active());
   endtask
 
-  function automatic void flushing_reset_begins();
+  // crd_init must be sampled high by the given clk_rx edge after the reset input falls.
+  function automatic void flushing_reset_begins(int init_edge);
     flushes_pending++;
     model.flush_begin();
     packet.flush();
-    fabric.init_deadline = fabric.rx_count + 4;
+    fabric.init_deadline = fabric.rx_count + init_edge;
   endfunction
 
   task automatic core_reset(int cycles = 16, int phase = -1);
@@ -447,21 +449,30 @@ module moreen_rob_tb;
       @(posedge clk_core);
     #0.1;
     core_rst_n = 0;
-    flushing_reset_begins();
+    flushing_reset_begins(4);
     repeat (cycles) @(posedge clk_core);
     #0.1;
     core_rst_n = 1;
   endtask
 
-  task automatic rx_reset(int cycles = 8, int phase = -1);
+  // The rx logic enters reset at the second clk_rx edge after the fall, so crd_init is sampled high from the third. With
+  // alone set no other reset is under way, so crd_init must still be sampled low at the second.
+  task automatic rx_reset(int cycles = 8, int phase = -1, bit alone = 0);
     if (phase >= 0)
       do @(posedge clk_core); while (core_phase() != phase);
     else
       @(posedge clk_rx);
     #0.1;
     rx_rst_n = 0;
-    flushing_reset_begins();
-    repeat (cycles) @(posedge clk_rx);
+    flushing_reset_begins(3);
+    for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
+      @(posedge clk_rx);
+      if (alone && edge_count == 1) begin
+        @(posedge rx_strobe);
+        if (crd_init)
+          fail("crd_init high at the first clk_rx edge after rx_rst_n fell");
+      end
+    end
     #0.1;
     rx_rst_n = 1;
   endtask
@@ -488,6 +499,9 @@ module moreen_rob_tb;
   endtask
 
   // The reset lasts at least cycles clk_tx periods and at least cycles clk_tx edges, since a divider reset can stop the clock.
+  // The packet bus runs as usual up to the second clk_tx edge after the fall, and a beat may transfer at it. From then
+  // pkt_valid is low until the next beat is loaded at the fourth edge after the release. With hold_beat, pkt_ready is
+  // low at both edges, so the beat offered at the first must still be offered unchanged at the second.
   task automatic tx_reset(int cycles = 8, bit hold_beat = 0, int phase = -1);
     longint start;
     int edges;
@@ -501,25 +515,29 @@ module moreen_rob_tb;
       @(posedge clk_tx);
     #0.1;
     tx_rst_n = 0;
-    tx_resetting = 1;
-    packet.reset_transfer_edge = -1;
-    model.tx_reset();
     start = core_cycle;
-    @(posedge clk_tx);
-    #0.1;
-    packet.tx_reset();
-    packet.expect_idle = 1;
-    edges = 1;
+    edges = 0;
     while (edges < cycles || core_cycle < start + 4 * cycles) begin
       @(posedge clk_core);
-      if (last_tx_edge == $realtime)
+      if (last_tx_edge == $realtime) begin
         edges++;
+        if (edges == 2) begin
+          #0.1;
+          tx_resetting = 1;
+          packet.reset_transfer_edge = -1;
+          model.tx_reset();
+          packet.tx_reset();
+          packet.expect_idle = 1;
+        end
+      end
     end
     #0.1;
     tx_rst_n = 1;
     repeat (3) @(posedge clk_tx);
     #0.1;
     tx_release_edge = core_cycle;
+    @(posedge clk_tx);
+    #0.1;
     packet.expect_idle = 0;
     tx_resetting = 0;
   endtask
@@ -531,7 +549,6 @@ module moreen_rob_tb;
       #0.1;
     end
     ring_rst_n = 0;
-    ring.ring_reset();
     #(cycles * 2 * RING_HALF);
     ring_rst_n = 1;
   endtask
@@ -1480,6 +1497,7 @@ module moreen_rob_tb;
     longint gap;
     longint delay;
     int first_cycle;
+    string delays;
 
     // L1, L5: core reset with a full buffer, then restart at 0
     group_begin();
@@ -1493,7 +1511,7 @@ module moreen_rob_tb;
     group_begin();
     plan_busy_traffic(150);
     repeat (600) @(posedge clk_core);
-    rx_reset();
+    rx_reset(8, -1, 1);
     after_flush("rx_reset");
 
     // O4: divider reset, phase of clk_rx and clk_tx after it
@@ -1515,13 +1533,15 @@ module moreen_rob_tb;
     packet.continuation_resets = 0;
     packet.end_errors_seen = 0;
     first_cycle = 0;
+    delays = "";
     for (int n = 0; n < 6; n++) begin
       plan_mix(80, 8, 80, 200, 8);
       repeat (300) @(posedge clk_core);
       tx_reset(8, n % 2 == 0);
       repeat (40) @(posedge clk_core);
       delay = packet.reset_transfer_edge - tx_release_edge;
-      $display("tx reset %0d: first beat taken %0d core cycles after the reset ended", n, delay);
+      $display("tx reset %0d: first beat taken %0d core cycles after the third clk_tx edge after the release", n, delay);
+      delays = {delays, n == 0 ? "" : ", ", $sformatf("%0d", delay)};
       if (delay == 8)
         first_cycle++;
     end
@@ -1529,7 +1549,8 @@ module moreen_rob_tb;
     group_end("tx_reset_damaged_cell", packet.continuation_resets > 0 && packet.end_errors_seen == packet.continuation_resets,
               $sformatf("(%0d resets began with a continuation)", packet.continuation_resets));
     group_begin();
-    group_end("tx_reset_first_cycle", first_cycle == 6, $sformatf("(%0d of 6 resets)", first_cycle));
+    group_end("tx_reset_first_cycle", first_cycle == 6,
+              $sformatf("(%0d of 6 resets, first beat %s core cycles after the third clk_tx edge)", first_cycle, delays));
     check_balance("tx_reset");
 
     // tx reset where the first beat after it lies inside a long cell, so the damaged end comes a beat later
@@ -1559,8 +1580,10 @@ module moreen_rob_tb;
     read_register(16'h0004, value);
     wait_drained();
     skip_gap(gap);
-    group_end("ring_reset_keeps_timeout", value == 1024 && skip_after(gap, 300) && ring.ignored_in_reset > 0,
-              $sformatf("(skip %0d core cycles after the later cell)", gap));
+    group_end("ring_reset_keeps_timeout",
+              value == 1024 && skip_after(gap, 300) && ring.ignored_in_reset > 0 && ring.answered_after_fall > 0,
+              $sformatf("(skip %0d core cycles after the later cell, %0d requests answered at the first edge)", gap,
+                        ring.answered_after_fall));
     group_begin();
     group_end("ring_request_first_cycle_after_reset", ring.first_edge_after_reset == 4,
               $sformatf("(taken at clk_ring edge %0d after the release)", ring.first_edge_after_reset));
@@ -1601,6 +1624,7 @@ module moreen_rob_tb;
     int new_value;
     bit recovered;
     int ignored;
+    int answered;
     fabric.inject_in_init = 1;
 
     // core, rx, tx and divider resets in each core cycle of a clk_tx period
@@ -1614,7 +1638,7 @@ module moreen_rob_tb;
       group_begin();
       plan_mix(120, 8, 64, 256, 1);
       repeat (250 + 5 * phase) @(posedge clk_core);
-      rx_reset(8, phase);
+      rx_reset(8, phase, 1);
       after_flush($sformatf("rx_reset_phase_%0d", phase));
 
       group_begin();
@@ -1652,6 +1676,7 @@ module moreen_rob_tb;
     write_timeout(600);
     new_value = 0;
     ignored = ring.ignored_in_reset;
+    answered = ring.answered_after_fall;
     ring.send_in_reset = 1;
     for (int step = 0; step < 20; step++) begin
       ring.write(16'h0004, 32'd250);
@@ -1672,8 +1697,10 @@ module moreen_rob_tb;
       check_counters($sformatf("ring_reset_step_%0d", step));
     end
     ring.send_in_reset = 0;
-    group_end("ring_reset_in_timeout_transfer", new_value > 0 && new_value < 20 && ring.ignored_in_reset > ignored,
-              $sformatf("(new value taken in %0d of 20 steps)", new_value));
+    group_end("ring_reset_in_timeout_transfer",
+              new_value > 0 && new_value < 20 && ring.ignored_in_reset > ignored && ring.answered_after_fall > answered,
+              $sformatf("(new value taken in %0d of 20 steps, %0d requests answered at the first edge)", new_value,
+                        ring.answered_after_fall - answered));
 
     // core reset in each core cycle of a TIMEOUT transfer, from the write response over about six clk_ring cycles
     // After the flush the core must use the value that the register holds.

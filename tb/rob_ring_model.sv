@@ -1,4 +1,5 @@
 module rob_ring_model (
+  input  logic        clk,
   input  logic        strobe,           // just before each clk_ring rising edge
   input  logic        ring_rst_n,
   input  logic [7:0]  node_id,
@@ -37,11 +38,14 @@ module rob_ring_model (
   logic [63:0] expect_mask;
   int expect_tag;
   int edges_since_release;
+  int edges_since_fall;         // clk_ring edges passed while ring_rst_n is low
+  bit running;                  // the node is out of reset at the coming edge
 
   // STATISTICS
   int forwarded;
   int served;
   int ignored_in_reset;
+  int answered_after_fall;      // requests taken at the first edge after ring_rst_n fell
   int first_edge_after_reset;   // edge after the release that took the first message
   bit after_reset;
   bit reset_seen;               // outputs are judged only once the reset has acted
@@ -54,9 +58,12 @@ module rob_ring_model (
     answered_tag = -1;
     expect_valid = 0;
     edges_since_release = 0;
+    edges_since_fall = 0;
+    running = 0;
     forwarded = 0;
     served = 0;
     ignored_in_reset = 0;
+    answered_after_fall = 0;
     first_edge_after_reset = 0;
     after_reset = 0;
     reset_seen = 0;
@@ -68,7 +75,7 @@ module rob_ring_model (
   endfunction
 
   function automatic bit active();
-    return ring_rst_n && edges_since_release >= 4;
+    return running && edges_since_release >= 4;
   endfunction
 
   // Work out what the node must send one cycle after it takes this message.
@@ -132,9 +139,14 @@ module rob_ring_model (
     send_tag.push_back(-1);
   endfunction
 
-  function automatic void ring_reset();
-    timeout_value = 16'd1024;
-  endfunction
+  // RESET EDGES
+  // The node still takes a message at the first clk_ring edge after ring_rst_n falls and is in reset from the second.
+  always @(negedge ring_rst_n)
+    edges_since_fall = 0;
+
+  always @(posedge clk)
+    if (!ring_rst_n)
+      edges_since_fall++;
 
   // CLK_RING CYCLE
   always @(posedge strobe) begin
@@ -154,12 +166,15 @@ module rob_ring_model (
       moreen_rob_tb.fail("unknown value on ring_out_valid");
     expect_valid = 0;
 
-    if (!ring_rst_n) begin
+    // The ring-side registers return to their reset values at the second edge, and the output is judged from the third.
+    running = ring_rst_n || edges_since_fall == 0;
+    if (!running) begin
       edges_since_release = 0;
       after_reset = 1;
       reset_seen = 1;
+      timeout_value = 16'd1024;
     end
-    else
+    else if (ring_rst_n)
       edges_since_release++;
 
     ring_in_valid = 0;
@@ -182,8 +197,14 @@ module rob_ring_model (
         ring_in_data = other;
         predict(ring_in_data, -1);
       end
+      else if (send_in_reset && !ring_rst_n) begin
+        ring_in_valid = 1;
+        ring_in_data = message(node_id, READ, 0, 16'h0000, 32'd0);
+        predict(ring_in_data, -1);
+        answered_after_fall++;
+      end
     end
-    else if (send_in_reset && !ring_rst_n) begin
+    else if (send_in_reset && !running) begin
       ring_in_valid = 1;
       ring_in_data = message(node_id, READ, 0, 16'h0000, 32'd0);
       ignored_in_reset++;

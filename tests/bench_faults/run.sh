@@ -9,19 +9,22 @@ work=$root/build/checks/bench_faults
 # Each row gives a patch, a run (the start of its entry in the bench's plusargs)
 # and a text that one of the run's ERROR lines must contain.
 expected=(
-  "tx_sync_four|+test=resets|check tx_reset_first_cycle not met (0 of 6 resets)"
+  "tx_sync_four|+test=resets|check tx_reset_first_cycle not met (0 of 6 resets, first beat 12, 12, 12, 12, 12, 12 core cycles"
   "tx_sync_four|+test=crossings|check tx_reset_phase_0 not met (first beat taken 12 core cycles after the third clk_tx edge"
   "receive_not_held|+test=resets|credit message for source 3 (crd_seq 1) with no cell outstanding"
   "receive_not_held|+test=crossings|credit source 3 seq 0: crd_lost 0 crd_chunks 2, expected 0 and 8"
   "ring_reset_keeps_written|+test=resets|check ring_reset_keeps_timeout not met (skip 1035 core cycles"
   "ring_reset_keeps_written|+test=crossings|ring reset 0 core cycles after a TIMEOUT write: skip after 1035 core cycles, neither 250 nor 600"
   "timeout_sent_once|+test=crossings|core reset 13 core cycles after a TIMEOUT write of 250: first beat in time, skip after 1035 core cycles"
-  "phase_frozen|+test=crossings|cell of source 2, 194 bytes, with unknown tag"
+  "phase_frozen|+test=crossings|cell of source 6, 151 bytes, with unknown tag"
   "phase_frozen|+test=resets|beat repeated on the packet bus"
   "transmit_valid_kept|+test=resets|beat repeated on the packet bus"
-  "transmit_valid_kept|+test=random +seed=1|pkt_valid high at clk_tx edge E0+9 after a divider reset"
+  "transmit_valid_kept|+test=random +seed=1|pkt_valid high at clk_tx edge E0+13 after a divider reset"
   "held_outputs_unmasked|+test=resets|clk_rx and clk_tx held: crd_init 1, crd_valid 1, pkt_valid 0"
   "held_outputs_unmasked|+test=crossings|clk_rx and clk_tx held: crd_init 0, crd_valid 0, pkt_valid 1"
+  "reset_first_edge|+test=resets|crd_init high at the first clk_rx edge after rx_rst_n fell"
+  "reset_first_edge|+test=resets|pkt_valid or pkt_* changed before the beat was taken"
+  "reset_first_edge|+test=resets|ring output 0 0000000000000000, expected 2ac00000524f4201"
 )
 
 rows_of() {

@@ -55,7 +55,7 @@ The placement picture colours the flops by clock tree: the two rx lane blocks st
 |---|---|---|---|
 | four-state reset | `four-state` | Icarus, four-state: no control output is X or Z after reset | `four-state-fault`: a patch that leaves the reset off `pkt_end` |
 | reset synchronization | `check-resets` on the RTL, `check-resets-netlist` on the synthesized netlist, both in CI | Yosys netlist, under 30 s: every register whose data, synchronous reset or enable cone (clock-gate enables included) reaches a flop with a live asynchronous set or clear, or a reset pin, is a stage of that flop's own synchronizer, so every synchronous reset comes from a clocked stage; only `u_rx_held` and `u_tx_held` reach outputs, and only `crd_init`, `crd_valid` and `pkt_valid` | `check-resets-fault`: the last stage of each domain reset synchronizer set at once by the reset |
-| bench reset checks | `bench-faults` | each reset check of the bench fails on the RTL fault it is written for (13 runs on 7 patched copies, about 7 minutes) | the patches themselves, in tests/faults/bench |
+| bench reset checks | `bench-faults` | each reset check of the bench fails on the RTL fault it is written for (16 runs on 8 patched copies, about 10 minutes) | the patches themselves, in tests/faults/bench |
 | scan shift | `scan-shift` | a pattern shifted through all 32 chains of the netlist written from the database, against the placement's chain list or, after the tree, the tree stage's restitched list; every bit comes out in order | `scan-shift-fault`: two flops of chain 3 swapped |
 | clock report | `clock-report-file` | insertion from the clk_core port per clock (350 ps clk_core, 420 ps clk_rx and clk_tx), skew within each domain and at every clk_core to clk_rx and clk_core to clk_tx register pair (80 ps), at SS and FF in func; the hand-off file `build/flow/reports/clock_report.txt` | none planted: it fails on a missed target, as it did on the routed layout's five misses at SS and two at FF (own 1) |
 | clock tree leaves | `check-leaves` | every leaf buffer or clock-gate copy drives at most 24 clock pins and reaches registers on one side of each macro only; leaves under 6 pins are listed | `check-leaves-fault`: one leaf buffer takes over its neighbour's pins |
