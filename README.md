@@ -82,7 +82,7 @@ The project needs the installed `signoff` command, which is its sign-off (see `s
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: runs each part of `make ci` and prints `ci: N passed, N failed` |
-| `make ci` | `make bench`, the four-state check and its planted fault, `make flow-ci`, `make early`, the scan shift check and its planted fault |
+| `make ci` | `make bench`, the four-state check and its planted fault, the reset synchronization check on the RTL and its planted fault, `make flow-ci`, the reset synchronization check on the synthesized netlist, `make early`, the scan shift check and its planted fault |
 | `make bench` | `signoff run signoff/moreen_rob.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `pdn`, `place` | the flow stages; each writes `build/flow/N_stage.odb` and reruns only when its inputs' content changes |
 | `make flow-ci` | synthesis and placement, then the floorplan check (`scripts/check_floorplan.tcl`) and the same check on a damaged copy, which must fail |
