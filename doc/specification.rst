@@ -24,10 +24,10 @@ Every unit is one module under ``rtl/``, named ``rob_*`` below the top.
      - input registers, lane unstriping, header and sent-number capture, realignment of 16-byte rows into 32-byte chunks, length and error checks
    * - rob_allocator
      - clk_core
-     - window request, start bank by occupancy, free-word bitmaps, word allocation, write scheduling, bank write claims, descriptor build and write, drop counts
+     - window request, start bank by occupancy, free-word bitmaps, word allocation, write scheduling, write yields and read claims, descriptor build and write, drop counts
    * - rob_bank (one per bank)
      - clk_core
-     - write data, address and control registers, the SRAM, the read data register, write priority over read
+     - write data, address and control registers, the SRAM, the read data register, the deferral of a write that yields to a read
    * - rob_descriptor_ram
      - clk_core
      - the 128 x 64 two-port descriptor RAM
@@ -197,12 +197,16 @@ Storage
 - Data: NUM_BANKS single-port ``fakeram7_64x256`` banks of 64 words, one 32-byte chunk per word (2 KB a bank, 16 KB at 8 banks).
 - Chunk i of a cell goes to bank (start + i) mod NUM_BANKS. The allocator takes the start bank whose covered banks have the largest minimum free count, with ties going to the lowest index at or after a rotating pointer.
 - Descriptors: one ``fakeregfile_128x64`` addressed by {source, sequence mod 16}. A descriptor holds the length, the start bank, eight 6-bit word addresses and an error flag.
-- Each bank takes one access per core cycle. Writes never wait. The allocator marks a bank as claimed in the cycle that a read would use its macro port, and the gather keeps off claimed banks.
+- Each bank takes one access per core cycle. A write never waits for another write and waits at most one core cycle for a read, so every write reaches its bank no later than the cycle after the one planned for it.
+- The allocator plans the writes of a beat in the rx cycle that carries its lane data: chunks of the cell in progress in the even-phase cycle, chunks of a cell that starts in the beat in the odd-phase cycle. A planned write may yield when its bank has no write planned in the next core cycle. A read then takes the macro first, and the write follows in the next cycle.
+- The allocator claims a bank for a planned write that cannot yield and for a write that yielded in the cycle before. The gather never reads a claimed bank. A read therefore never meets a write that cannot move, and a yielded write never meets a read or another write.
 
 Bank timing
 ~~~~~~~~~~~
 
 A read request is registered in the bank slice in cycle t, the macro is accessed in t+1, and the read data is registered at the bank at the end of t+1 with no logic between the macro output and that register. A read bus register near the packer takes it in t+2.
+
+A write planned for cycle t loads the write data register from the receive lanes at the end of t. Its request is registered in t+1, or in t+2 when it yields, and the bank slice keeps its word address for that cycle. The write data register is not loaded again before the macro has taken the write, because no other write is planned for the bank in t+1.
 
 - Each bank is clocked a branch and a leaf stage ahead of its slice registers (Clock distribution). The clock trial measured 46 to 54 ps at SS and 27 to 33 ps at FF at placement, and the lines below take 50 ps at SS.
 - The read cycle leaves about 690 ps for the wire from the macro to the slice register. That is 941 ps plus the 50 ps of the early bank clock, less the macro's clock-to-output of 218 ps (240 ps with the 10% derate that its typical-only view carries), about 30 ps of setup and 28 ps of uncertainty (*estimate*).
@@ -278,7 +282,11 @@ Selection
 Chunk stream
 ~~~~~~~~~~~~
 
-The gather reads chunks as one stream in selection order, up to two per core cycle. It issues the next two chunks of the stream, across a cell boundary too, when they are on different banks and neither bank is claimed by a write in that cycle. Otherwise it issues only the first, or none. Chunk order never changes. Words are freed when their read is launched, and a freed word is not written again before its read has taken place.
+The gather reads chunks as one stream in selection order, up to two per core cycle. It issues the next two chunks of the stream, across a cell boundary too, when they are on different banks and neither bank is claimed by a write in that cycle. Otherwise it issues only the first, or none. Chunk order never changes.
+
+Words are freed when their read is issued, and a freed word is not written again before its read has taken place. The allocator can take a word two cycles after the read that frees it, and the first write of the word is registered at the bank three cycles after that at the earliest, or four when it yields. The read request is registered one cycle after issue.
+
+A cell is marked STORED in the cycle in which the lane control shows its end, before its last chunks are written. Its last write request is registered at the bank by the fourth cycle after the mark, which is the case of a cell that ends in its start beat and whose last write yields. Selection, the descriptor read and the cut into the stream register its first read request in the seventh cycle after the mark at the earliest, so the macro reads the word three cycles after it was written. In simulation each bank checks that every read finds its word written since the last read of that word. The mark does not wait for a write that yields, so yields add nothing to the first-byte latency.
 
 Gather to packer
 ~~~~~~~~~~~~~~~~
@@ -531,15 +539,59 @@ Throughput
 - Packet bus: 128 bytes per clk_tx cycle is also 32 bytes per core cycle. The packet bus has no spare rate, so at line rate the packer must hand over a full beat at every clk_tx edge.
 - Writes: a beat completes at most three chunks, that is 1.5 bank writes per core cycle. Sustained, 65- to 80-byte cells give 3 chunks per 5 rows, or 2.4 chunks per clk_rx cycle and 1.2 writes per core cycle.
 - Reads: 32 payload bytes per core cycle need at most 32 x 3 / 65 = 1.48 chunk reads per core cycle (65-byte cells, when stored cells drain after back-pressure) and 1.0 for 64-byte cells. The gather issues up to two.
-- Banks: the demand is at most about 3 accesses per core cycle against 8 available. What limits the reads is coincidence, a read meeting a write on its bank or two chunks on one bank.
+- Banks: the demand is at most about 3 accesses per core cycle against 8 available. What limits the reads is a read meeting a write that cannot yield, or two chunks on one bank.
 - Selection: 64-byte cells at line rate need one selection every two core cycles, and selection runs at one per cycle.
+- Stream input: the gather cuts at most two chunks of one cell into the stream per cycle, so a cell of 3 chunks takes two cycles. Cells of 65 bytes then enter the stream at 32.5 bytes per core cycle against the 32 needed, and the eight-entry window keeps that margin while a read waits.
 
-The 80-byte case is the hardest for the gather. 80 is a multiple of 16, so the fabric carries 32 bytes per core cycle, which is 0.4 cells, 1.2 writes and 1.2 reads per core cycle. A write then claims a given bank in about 1.2 / 8 = 15% of cycles.
+Reads and writes do not meet at random. The writes of a cell sweep the banks in the direction of the chunk stream, two banks per full beat, or about one bank per core cycle, and the start-bank rule tends to start a new cell on the banks whose words the reads have just freed. If every write took its bank first, the faster read stream would catch up with the write position and then follow it at the write rate, blocked in one cycle and reading a pair in the next. With yields the stream passes the writes, which then follow one cycle behind it. A read now waits only for a bank with writes planned in two consecutive cycles, or for a write that yielded in the cycle before, which lies behind the stream.
 
-- Reading each cell on its own, a cell of 3 chunks takes two read cycles even with no conflict, and a claimed bank in the first pair (about 28% of cells) adds a third. The mean comes to about 1.2 reads per core cycle, which is exactly the need.
-- With the stream across cell boundaries the third chunk pairs with the next cell's first. The first chunk issues in about 85% of cycles and the second with it in about 85% of those, less about one boundary pair in 8 that falls on one bank. That gives about 1.5 reads per core cycle against 1.2 needed, a margin of about 25%.
+We measured two cases at 8 and 9 banks, with yields and, for comparison, with every write taking its bank first. Two extra runs in a copy of the testbench count the clk_tx edges without a beat. They are not in the bench's run list.
 
-Both means take the write claims as independent, which they are not. The 80-byte line-rate run measures the real figure.
+- Drain after back-pressure: all eight sources send cells of one length at line rate and use each credit as soon as it returns. ``pkt_ready`` is low for a random 800 to 1,500 core cycles and then high for 400 clk_tx edges, six times. An edge counts when ``pkt_ready`` is high while at least 640 payload bytes of cells whose last beat entered the block 20 or more core cycles earlier have not yet left it. The faster drain empties that backlog sooner, so fewer edges count with yields.
+- Line rate: lengths of 64 to 256 bytes in steps of 16, uniformly distributed over random sources, with ``pkt_ready`` always high. Every edge from the 64th on counts, 40,000 edges in each of eight runs.
+
+No counted edge may go without a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges without a beat
+     - 8 banks, write first
+     - 8 banks, yields
+     - 9 banks, write first
+     - 9 banks, yields
+   * - drain, 225 bytes
+     - 129 of 2,400
+     - 0 of 1,202
+     - 0 of 1,024
+     - 0 of 1,024
+   * - drain, 97 bytes
+     - 0 of 656
+     - 0 of 498
+     - 0 of 443
+     - 0 of 443
+   * - drain, 80 bytes
+     - 0 of 2,400
+     - 0 of 2,400
+     - 0 of 2,400
+     - 0 of 2,400
+   * - drain, 65 bytes
+     - 18 of 415
+     - 0 of 319
+     - 1 of 294
+     - 0 of 289
+   * - drain, 64 to 256 bytes in steps of 16
+     - 0 of 2,400
+     - 0 of 2,400
+     - 0 of 2,400
+     - 0 of 2,400
+   * - line rate, 64 to 256 bytes in steps of 16
+     - 2 of 320,000
+     - 0 of 320,000
+     - 2 of 320,000
+     - 0 of 320,000
+
+With every write first, the first chunk of the stream is on a claimed bank in 37% of the cycles of the 225-byte drain at 8 banks, which leaves 30.3 bytes per core cycle while cells wait, and in 5.9% of the cycles of a line-rate run. With yields these are 0% and 0.05%.
 
 Credit pool
 ~~~~~~~~~~~

@@ -231,8 +231,10 @@ module moreen_rob #(
   logic [NUM_BANKS-1:0]   free_valid;
   logic [6*NUM_BANKS-1:0] free_address;
   logic [NUM_BANKS-1:0]   bank_write_valid;
+  logic [NUM_BANKS-1:0]   bank_write_yield;
   logic [3*NUM_BANKS-1:0] bank_write_lane;
   logic [6*NUM_BANKS-1:0] bank_write_address;
+  logic [NUM_BANKS-1:0]   bank_claim;
   logic                   descriptor_write_valid;
   logic [6:0]             descriptor_write_address;
   logic [63:0]            descriptor_write_data;
@@ -269,8 +271,10 @@ module moreen_rob #(
     .free_valid(free_valid),
     .free_address(free_address),
     .bank_write_valid(bank_write_valid),
+    .bank_write_yield(bank_write_yield),
     .bank_write_lane(bank_write_lane),
     .bank_write_address(bank_write_address),
+    .bank_claim(bank_claim),
     .descriptor_write_valid(descriptor_write_valid),
     .descriptor_write_address(descriptor_write_address),
     .descriptor_write_data(descriptor_write_data),
@@ -291,6 +295,7 @@ module moreen_rob #(
       .rst(flush),
       .test_mode(test_mode),
       .write_valid(bank_write_valid[bank]),
+      .write_yield(bank_write_yield[bank]),
       .write_lane(bank_write_lane[3*bank +: 3]),
       .write_address(bank_write_address[6*bank +: 6]),
       .lane_data(lane_data),
@@ -383,7 +388,7 @@ module moreen_rob #(
     .select_sequence(select_sequence),
     .gather_ready(gather_ready),
     .descriptor_data(descriptor_read_data),
-    .bank_claim(bank_write_valid),
+    .bank_claim(bank_claim),
     .bank_read_valid(bank_read_valid),
     .bank_read_address(bank_read_address),
     .bank_read_data(bank_read_data),

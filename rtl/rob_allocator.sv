@@ -34,9 +34,11 @@ module rob_allocator #(
   input  logic [6*NUM_BANKS-1:0] free_address,
 
   // BANKS
-  output logic [NUM_BANKS-1:0]   bank_write_valid,    // also the read claim
+  output logic [NUM_BANKS-1:0]   bank_write_valid,
+  output logic [NUM_BANKS-1:0]   bank_write_yield,    // may give its cycle to a read
   output logic [3*NUM_BANKS-1:0] bank_write_lane,
   output logic [6*NUM_BANKS-1:0] bank_write_address,
+  output logic [NUM_BANKS-1:0]   bank_claim,          // no read this cycle
 
   // DESCRIPTORS
   output logic                   descriptor_write_valid,
@@ -289,7 +291,7 @@ module rob_allocator #(
   // is registered at the end of the odd-phase cycle: chunks of the cell in
   // progress are written from the even-phase cycle, chunks of the cell that
   // starts in the beat from the odd one, so that no bank takes two writes in
-  // one cycle. The plan registers are also the read claims.
+  // one cycle.
   logic                 old_context;
   logic                 new_accepted;
   logic [NUM_BANKS-1:0] old_write;
@@ -352,12 +354,34 @@ module rob_allocator #(
     end
   end
 
+  // YIELDS AND READ CLAIMS
+  // A write may give its cycle to a read when its bank has no write in the
+  // next cycle: a write of the cell in progress moves to the odd-phase cycle,
+  // a write of the new cell to the even-phase cycle of the next rx cycle. A
+  // bank is claimed for a write that cannot yield and for a write that gave
+  // way in the cycle before. Both are registered a cycle ahead, so a claim
+  // never depends on a read decision of its own cycle. In the even-phase
+  // cycle the lane control already gives the next rx cycle's old-cell writes.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_write_yield <= '0;
+      bank_claim <= '0;
+    end else if (core_phase[0]) begin
+      bank_write_yield <= old_write & ~new_write;
+      bank_claim <= (old_write & new_write) | (bank_write_yield & free_valid);
+    end else begin
+      bank_write_yield <= plan_new_write & ~old_write;
+      bank_claim <= (plan_new_write & old_write) | (bank_write_yield & free_valid);
+    end
+  end
+
   // CELL END
   // The end is seen with the lane control, so the mark leaves before the last
-  // chunk writes. Selection, descriptor read and chunk read take at least five
-  // cycles more, by which time those writes are in the bank. A cell that ends
-  // in its start beat uses the allocation stage directly, since its context is
-  // written at the end of this cycle.
+  // chunk writes. Their requests reach the bank by the fourth cycle after the
+  // mark, even when they yield, and selection, descriptor read and the cut
+  // into the stream bring the first read request no earlier than the seventh.
+  // A cell that ends in its start beat uses the allocation stage directly,
+  // since its context is written at the end of this cycle.
   logic                 ending;
   logic                 end_accepted;
   logic [2:0]           end_source;

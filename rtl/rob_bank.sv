@@ -6,6 +6,7 @@ module rob_bank (
 
   // WRITE
   input  logic         write_valid,
+  input  logic         write_yield,         // may give its cycle to a read
   input  logic [2:0]   write_lane,          // one-hot receive lane
   input  logic [5:0]   write_address,
   input  logic [767:0] lane_data,
@@ -42,29 +43,59 @@ module rob_bank (
   end
 
   // REQUEST REGISTERS
+  // A read takes the macro from a write that may yield. That write goes to the
+  // macro in the next cycle from the data loaded now, and the gather keeps off
+  // the bank meanwhile.
   logic       enable;
   logic       write;
+  logic       deferred;
+  logic [5:0] deferred_address;
   logic [5:0] address;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       enable <= 1'b0;
       write <= 1'b0;
+      deferred <= 1'b0;
     end else begin
-      enable <= write_valid || read_valid;
-      write <= write_valid;
+      enable <= write_valid || read_valid || deferred;
+      write <= (write_valid && !(write_yield && read_valid)) || deferred;
+      deferred <= write_valid && write_yield && read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid || read_valid)
-      address <= write_valid ? write_address : read_address;
+    if (write_yield)
+      deferred_address <= write_address;
   end
 
-  // The gather keeps off claimed banks, so a read never meets a write here.
   always_ff @(posedge clk) begin
-    if (!rst)
-      assert (!(write_valid && read_valid));
+    if (write_valid || read_valid || deferred)
+      address <= read_valid ? read_address : deferred ? deferred_address : write_address;
+  end
+
+  // CHECKS
+  // Both registers serve only the checks. The checks wait for the first reset,
+  // because a simulation from a random state can clock the bank once before it.
+  logic        reset_seen = 1'b0;
+  logic [63:0] written;             // written since the last read
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+      written <= '0;
+    end else if (enable)
+      written[address] <= write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (!(write_yield && !write_valid));
+      assert (!(read_valid && write_valid && !write_yield));
+      assert (!(deferred && (write_valid || read_valid)));
+      if (enable && !write)
+        assert (written[address]);
+    end
   end
 
   // MACRO
