@@ -491,3 +491,43 @@ A stage that splits the routed nets still over the slew limit with one repeater 
      - low
      - Fixed: the design-repair class takes them, the README and the threshold-voltage stage's comment name the new stage, and the stage removes its earlier files first.
      - ``make cell-classes``
+
+Review of the bank write yield and the edge-aligned domain resets
+-----------------------------------------------------------------
+
+Two changes were given with the requirements to a reviewer who had no part in them. In the first, a bank write gives way to a chunk read when its bank has no write in the next core cycle, and is then done in that cycle from the write data register and a registered address. Writes of the cell in progress yield in the even-phase cycle and writes of the new cell in the odd-phase cycle, and the read claims that the gather sees are registered a cycle ahead (rob_allocator YIELDS AND READ CLAIMS, rob_bank REQUEST REGISTERS and CHECKS). In the second, the last stage of each domain reset synchronizer takes the reset only at a clock edge, and the hold masks, the flush, the reset exceptions and scripts/check_resets.py were changed to match. The reviewer traced cases cycle by cycle, ran the testbench's twelve runs on the RTL with and without the first change and on scratch copies, timed the synthesized netlist in OpenSTA in both modes, planted faults for the reset check, and reported five faults (R38 to R42). Found without fault in the first change: no bank takes two accesses in a cycle, and no write is lost, repeated, misaddressed or given other data, because a write yields only to a free next cycle and lane control, contexts and plans stay fixed across a clk_rx cycle. A deferred last chunk reaches the macro at most four cycles after its STORED mark, while its earliest read reaches the macro at the seventh, and freed words are written again only after their read. A flush, an rx or divider reset and the first cycle after a reset find every new register cleared at one edge. At NUM_BANKS 9 the drain and line-rate checks pass. The new paths into the bank registers (581 ps at synthesis with ideal clocks, against 569 ps to ``enable``) leave the Bank timing lines and the write clock gate's enable unchanged. Synthesis removes ``written`` and adds 72 flops, and since mutants are drawn without assertions, a mutant of ``written`` changes no output and is replaced. The drain checks of test=reserve went from 10 of 454 and 128 of 2,394 clk_tx edges without a full beat to none, and the line-rate checks of test=random from 3 and 4 to none, with 221 deferred writes in test=workload. Found without fault in the second change: the narrowed exceptions match exactly the eight recovery paths of each mode and bound them at 941 ps, and no removal check and no unconstrained path from the reset pins is left, also with preset and clear arcs enabled. Each last stage feeds only flops of its own clock and the core's synchronizer of the rx reset, so a metastable stage has a period less the path to settle (at least 745 ps at synthesis on the core readers). The divider reset sequence agrees with the trace and with the divider checks in all four phases, and a planted fault that resets rob_receive from the second stage of ``u_rx_reset`` fails the check with 11 registers. Not judged: routed timing, coverage, mutants, gate-level runs, equivalence, the Protocol model, sign-off's crossing check on the fault of R42, and the packet port after a tx reset with a corrected testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R38
+     - The new checks in rob_bank are held off only by ``rst``, the flush register, which takes the reset at the second clk_core edge, so at the first two edges the checks read the power-up state. From the random start of test=crossings (``+verilator+seed+3``) the run stops at time 0 on the check that a deferred write meets no request, so the testbench fails. Five of 16 seeds of that run stop at time 0 on one of three checks, and at NUM_BANKS 9 the same seed stops at 1 ns.
+     - medium
+     - Open. The checks must stay off until the flush has acted once. A scratch copy with a flag that starts at 0 and is set by ``rst`` ran seeds 2, 3, 9, 14 and 15 of test=crossings with no check failing, and all twelve runs then fail only as in R41.
+     - test=crossings and its other seeds
+   * - R39
+     - The documents still describe writes that never wait. The Interface specification (Requests that meet) gives a bank read and a bank write in one cycle as "the write goes first and the read waits", while the read now goes first and the write follows a cycle later (221 times in test=workload). The specification keeps write priority over read (Units), "Writes never wait" and a claim in the cycle that a read would use the macro port (Storage), and a write claiming its bank in about 15% of cycles, with reads limited by reads meeting writes (Throughput). The yield of new-cell writes in the odd-phase cycle is described only in the RTL.
+     - medium
+     - Open. Give the new outcome in Requests that meet (the read goes first, the write a cycle later, only latency changes), state the yield and the registered claims under Storage and Units, and derive the claim rate again under Throughput.
+     - reading; the drain and line-rate checks of test=reserve and test=random
+   * - R40
+     - The pipeline model of the Protocol model writes a chunk in the cycle that claims its bank, and has no write that gives way. Its checks that a word is read only after its write and written only by its owner therefore never meet a write that reaches the macro a cycle late, and the margin for the last chunk of a cell (macro at the fourth cycle after the STORED mark, earliest read at the seventh) rests on a trace alone.
+     - medium
+     - Open. Add the yield to the pipeline model (a write of either phase that gives way to a read is done in the next cycle, which no read may use) and run ``make model`` again.
+     - Protocol model, pipeline
+   * - R41
+     - The testbench still expects the tx logic in reset from the first clk_tx edge after ``tx_rst_n`` falls, while the Interface specification (tx reset alone) lets the packet bus run up to the second. With and without the bank write yield, test=resets reports "pkt_valid high during a tx reset" after its tx resets and fails tx_reset_damaged_cell and tx_reset_first_cycle, and test=crossings fails tx_reset_phase_0 to 3. No row of tb/pending covers these runs, so the bench check fails, and the second-edge rule is checked by no passing run.
+     - medium
+     - Open. Move the packet model's idle window, its dropped-beat rule and the first-beat count to the second edge, and list the runs in tb/pending until then.
+     - test=resets and test=crossings
+   * - R42
+     - scripts/check_resets.py follows cones from asynchronously set or cleared flops and reset pins but ignores clocks. A scratch copy whose rob_registers takes ``rst_ring`` instead of the flush on its core side passes (RESETS PASS, 419 register cells), although ``rst_ring`` changes after clk_ring edges and reaches clk_core registers anywhere in their cycle, which is the fault that the change removes.
+     - low
+     - Open. Give every register its clock and accept a reader of a synchronizer's last stage only on that stage's clock or as a listed synchronizer stage (the core's synchronizer of the rx reset), and add this fault to ``check-resets-fault``.
+     - ``make check-resets-fault`` with the added fault
