@@ -509,12 +509,12 @@ Two changes were given with the requirements to a reviewer who had no part in th
    * - R38
      - The new checks in rob_bank are held off only by ``rst``, the flush register, which takes the reset at the second clk_core edge, so at the first two edges the checks read the power-up state. From the random start of test=crossings (``+verilator+seed+3``) the run stops at time 0 on the check that a deferred write meets no request, so the testbench fails. Five of 16 seeds of that run stop at time 0 on one of three checks, and at NUM_BANKS 9 the same seed stops at 1 ns.
      - medium
-     - Open. The checks must stay off until the flush has acted once. A scratch copy with a flag that starts at 0 and is set by ``rst`` ran seeds 2, 3, 9, 14 and 15 of test=crossings with no check failing, and all twelve runs then fail only as in R41.
+     - Fixed: the checks wait for a flag that starts at 0 and is set by ``rst``, so they start after the flush has acted once.
      - test=crossings and its other seeds
    * - R39
      - The documents still describe writes that never wait. The Interface specification (Requests that meet) gives a bank read and a bank write in one cycle as "the write goes first and the read waits", while the read now goes first and the write follows a cycle later (221 times in test=workload). The specification keeps write priority over read (Units), "Writes never wait" and a claim in the cycle that a read would use the macro port (Storage), and a write claiming its bank in about 15% of cycles, with reads limited by reads meeting writes (Throughput). The yield of new-cell writes in the odd-phase cycle is described only in the RTL.
      - medium
-     - Open. Give the new outcome in Requests that meet (the read goes first, the write a cycle later, only latency changes), state the yield and the registered claims under Storage and Units, and derive the claim rate again under Throughput.
+     - Fixed: Requests that meet gives the read first and the write a cycle later; Units, Storage, Bank timing and Throughput state the yield, the registered claims and the measured rates with and without yields.
      - reading; the drain and line-rate checks of test=reserve and test=random
    * - R40
      - The pipeline model of the Protocol model writes a chunk in the cycle that claims its bank, and has no write that gives way. Its checks that a word is read only after its write and written only by its owner therefore never meet a write that reaches the macro a cycle late, and the margin for the last chunk of a cell (macro at the fourth cycle after the STORED mark, earliest read at the seventh) rests on a trace alone.
@@ -524,7 +524,7 @@ Two changes were given with the requirements to a reviewer who had no part in th
    * - R41
      - The testbench still expects the tx logic in reset from the first clk_tx edge after ``tx_rst_n`` falls, while the Interface specification (tx reset alone) lets the packet bus run up to the second. With and without the bank write yield, test=resets reports "pkt_valid high during a tx reset" after its tx resets and fails tx_reset_damaged_cell and tx_reset_first_cycle, and test=crossings fails tx_reset_phase_0 to 3. No row of tb/pending covers these runs, so the bench check fails, and the second-edge rule is checked by no passing run.
      - medium
-     - Open. Move the packet model's idle window, its dropped-beat rule and the first-beat count to the second edge, and list the runs in tb/pending until then.
+     - Fixed: the bench's tx, rx and ring reset checks count from the second edge after the fall, and a planted copy of the old synchronizer (tests/faults/bench/reset_first_edge.patch) makes each of the three early-edge checks fail.
      - test=resets and test=crossings
    * - R42
      - scripts/check_resets.py follows cones from asynchronously set or cleared flops and reset pins but ignores clocks. A scratch copy whose rob_registers takes ``rst_ring`` instead of the flush on its core side passes (RESETS PASS, 419 register cells), although ``rst_ring`` changes after clk_ring edges and reaches clk_core registers anywhere in their cycle, which is the fault that the change removes.

@@ -602,7 +602,7 @@ Requests that meet
    * - Requests
      - Outcome at the ports
    * - a bank read and a bank write in one cycle
-     - the write goes first and the read waits; only latency changes
+     - the read goes first and the write follows one core cycle later, unless the bank has a write in that next cycle too, when the write goes first and the read waits; only latency changes
    * - a descriptor read and a write of one slot
      - cannot meet, because a slot is read only after its cell is stored
    * - a duplicate of a cell still being received
