@@ -21,7 +21,7 @@ Figures come from the runs named in runs/README.rst. "signoff 8" is the whole `s
 | clk_core period, setup | no negative slack | met at SS, TT and FF in func and shift; +10.5 ps at SS (*estimate*), from -82.9 ps on 103 endpoints before the threshold-voltage ECO (signoff 5 on final 10: -301.1 ps) | signoff 8 | met |
 | hold, both modes | no negative slack | met at SS, TT and FF in func and shift; +7.4 ps at FF in func and +2.3 ps in shift (*estimate*; signoff 5: -6.0 ps) | signoff 8 | met |
 | output hold, shift | no negative slack | met (signoff 1: -8.7 ps at FF, 21 ports) | signoff 3 | met |
-| packet_bytes_per_cycle | at least 32 | 32.00 (workload), 32.00 at 64, 80, 128, 192 and 256 bytes | bench | met |
+| packet_bytes_per_cycle | at least 32 | 32.00 (workload), 32.00 at 64, 80, 128, 192 and 256 bytes; a full beat at every clk_tx edge in the drain after back-pressure (65, 97 and 225 bytes) and in sixteen line-rate runs of mixed lengths | bench | met |
 | first_byte_cycles | at most 32 | 32 (rows 1 to 3, worst phase) | bench | met, no margin |
 | fabric bytes per core cycle, arbitrary lengths | no credit wait | 30.54, no wait | bench | met |
 | coverage | 90% of lines and branches | 100% and 100% | bench | met |
