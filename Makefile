@@ -170,8 +170,9 @@ four-state-fault:
 	grep -q '^FOUR-STATE FAIL pkt_end ' build/checks/four_state_fault/four_state.log
 
 # Every flop that a synchronous reset, data input or enable reaches from an asynchronously set
-# or cleared flop must be a stage of the same synchronizer, and only the hold masks may reach
-# an output. On the RTL as Yosys elaborates it, or on the synthesized netlist.
+# or cleared flop must be a stage of the same synchronizer, a clocked stage may be read only on
+# its own clock or by the listed crossing stage, and only the hold masks may reach an output.
+# On the RTL as Yosys elaborates it, or on the synthesized netlist.
 RESETS_CHECK_DIR := build/checks/resets
 
 check-resets:
@@ -183,18 +184,30 @@ check-resets-netlist: $(NETLIST)
 	scripts/check_resets.py --netlist $(NETLIST) --work $(RESETS_CHECK_DIR)/netlist 2>&1 \
 		| tee $(RESETS_CHECK_DIR)/check_resets_netlist.log
 
-# The check must fail on a copy whose domain reset synchronizers set their last stage at
-# once, so that the synchronized resets rise away from a clock edge.
+# The check must fail on two copies: one whose domain reset synchronizers set their last stage
+# at once, so that the synchronized resets rise away from a clock edge, and one whose register
+# block takes the ring reset on its core side.
+RESETS_FAULTS := reset_sync_set_at_once registers_core_on_ring_reset
+
 check-resets-fault:
 	rm -rf $(RESETS_CHECK_DIR)/fault
-	mkdir -p $(RESETS_CHECK_DIR)/fault
-	cp -r rtl $(RESETS_CHECK_DIR)/fault/rtl
-	patch -d $(RESETS_CHECK_DIR)/fault -p1 --quiet < tests/faults/reset_sync_set_at_once.patch
-	! scripts/check_resets.py --rtl $(RESETS_CHECK_DIR)/fault/rtl --work $(RESETS_CHECK_DIR)/fault \
-		> $(RESETS_CHECK_DIR)/check_resets_fault.log 2>&1
-	grep -q '^RESETS FAIL [0-9]* registers or outputs' $(RESETS_CHECK_DIR)/check_resets_fault.log
-	grep -q '^u_ring_node.message_valid reads register u_ring_reset' $(RESETS_CHECK_DIR)/check_resets_fault.log
-	grep -q '^u_transmit.gate.u_gate reads register u_tx_reset' $(RESETS_CHECK_DIR)/check_resets_fault.log
+	for fault in $(RESETS_FAULTS); do \
+		mkdir -p $(RESETS_CHECK_DIR)/fault/$$fault; \
+		cp -r rtl $(RESETS_CHECK_DIR)/fault/$$fault/rtl; \
+		patch -d $(RESETS_CHECK_DIR)/fault/$$fault -p1 --quiet < tests/faults/$$fault.patch; \
+		if scripts/check_resets.py --rtl $(RESETS_CHECK_DIR)/fault/$$fault/rtl --work $(RESETS_CHECK_DIR)/fault/$$fault \
+			> $(RESETS_CHECK_DIR)/check_resets_$$fault.log 2>&1; then \
+			echo "check-resets-fault: the check passed on $$fault"; \
+			exit 1; \
+		fi; \
+	done
+	grep '^RESETS FAIL [1-9][0-9]* registers or outputs read' $(RESETS_CHECK_DIR)/check_resets_reset_sync_set_at_once.log
+	grep '^u_ring_node.message_valid reads register u_ring_reset' $(RESETS_CHECK_DIR)/check_resets_reset_sync_set_at_once.log
+	grep '^u_transmit.gate.u_gate reads register u_tx_reset' $(RESETS_CHECK_DIR)/check_resets_reset_sync_set_at_once.log
+	grep '^RESETS FAIL .*, [1-9][0-9]* registers read a synchronizer stage on another clock' \
+		$(RESETS_CHECK_DIR)/check_resets_registers_core_on_ring_reset.log
+	grep '^u_registers.timeout_ack on clk_core reads stage u_ring_reset\.g_stage\[2\]\.g_clocked\.u_flop on clk_ring' \
+		$(RESETS_CHECK_DIR)/check_resets_registers_core_on_ring_reset.log
 
 # A pattern through every scan chain of a placed or routed database. The tree stage
 # restitches the chains by leaf, so a database after it is checked against the tree stage's

@@ -529,5 +529,5 @@ Two changes were given with the requirements to a reviewer who had no part in th
    * - R42
      - scripts/check_resets.py follows cones from asynchronously set or cleared flops and reset pins but ignores clocks. A scratch copy whose rob_registers takes ``rst_ring`` instead of the flush on its core side passes (RESETS PASS, 419 register cells), although ``rst_ring`` changes after clk_ring edges and reaches clk_core registers anywhere in their cycle, which is the fault that the change removes.
      - low
-     - Open. Give every register its clock and accept a reader of a synchronizer's last stage only on that stage's clock or as a listed synchronizer stage (the core's synchronizer of the rx reset), and add this fault to ``check-resets-fault``.
-     - ``make check-resets-fault`` with the added fault
+     - Fixed: the check traces every register's clock pin through the clock gates, muxes and dividers to clk_core, clk_rx, clk_tx or clk_ring in func, and fails on a register whose clock it cannot decide. A register that reads a synchronizer's clocked last stage must run on that stage's clock, unless it is the first flop of ``u_rx_reset_sync`` reading ``u_rx_reset``. The scratch copy of this case fails with 19 clk_core registers of rob_registers reading the last stage of ``u_ring_reset`` on clk_ring.
+     - ``make check-resets-fault``, whose second patched copy is this case, and ``make check-resets`` and ``make check-resets-netlist``, which pass with 46 and 363 readers of clocked stages on their own clock

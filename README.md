@@ -54,7 +54,7 @@ The placement picture colours the flops by clock tree: the two rx lane blocks st
 | check | make target | what it judges | planted fault (must fail) |
 |---|---|---|---|
 | four-state reset | `four-state` | Icarus, four-state: no control output is X or Z after reset | `four-state-fault`: a patch that leaves the reset off `pkt_end` |
-| reset synchronization | `check-resets` on the RTL, `check-resets-netlist` on the synthesized netlist, both in CI | Yosys netlist, under 30 s: every register whose data, synchronous reset or enable cone (clock-gate enables included) reaches a flop with a live asynchronous set or clear, or a reset pin, is a stage of that flop's own synchronizer, so every synchronous reset comes from a clocked stage; only `u_rx_held` and `u_tx_held` reach outputs, and only `crd_init`, `crd_valid` and `pkt_valid` | `check-resets-fault`: the last stage of each domain reset synchronizer set at once by the reset |
+| reset synchronization | `check-resets` on the RTL, `check-resets-netlist` on the synthesized netlist, both in CI | Yosys netlist, under 30 s. Every register's clock is traced through the clock gates, muxes and dividers to clk_core, clk_rx, clk_tx or clk_ring in func, and to clk_scan or no clock in shift (the divider flops stop). The check fails on a register whose clock it cannot decide. Every register whose data, synchronous reset or enable cone (clock-gate enables included) reaches a flop with a live asynchronous set or clear, or a reset pin, is a stage of that flop's own synchronizer. A register that reads the clocked last stage of a synchronizer runs on that stage's clock, except the first flop of `u_rx_reset_sync`, which reads `u_rx_reset`. Only `u_rx_held` and `u_tx_held` reach outputs, and only `crd_init`, `crd_valid` and `pkt_valid` | `check-resets-fault`: two patched copies, one with the last stage of each domain reset synchronizer set at once by the reset, and one whose `rob_registers` takes the ring reset on its core side |
 | bench reset checks | `bench-faults` | each reset check of the bench fails on the RTL fault it is written for (16 runs on 8 patched copies, about 10 minutes) | the patches themselves, in tests/faults/bench |
 | scan shift | `scan-shift` | a pattern shifted through all 32 chains of the netlist written from the database, against the placement's chain list or, after the tree, the tree stage's restitched list; every bit comes out in order | `scan-shift-fault`: two flops of chain 3 swapped |
 | clock report | `clock-report-file` | insertion from the clk_core port per clock (350 ps clk_core, 420 ps clk_rx and clk_tx), skew within each domain and at every clk_core to clk_rx and clk_core to clk_tx register pair (80 ps), at SS and FF in func; the hand-off file `build/flow/reports/clock_report.txt` | none planted: it fails on a missed target, as it did on the routed layout's five misses at SS and two at FF (own 1) |
