@@ -210,7 +210,7 @@ Bank timing
 
 A read request is registered in the bank slice in cycle t, the macro is accessed in t+1, and the read data is registered at the bank at the end of t+1 with no logic between the macro output and that register. A read bus register near the packer takes it in t+2.
 
-A write planned for cycle t loads the write data register from the receive lanes at the end of t. Its request is registered in t+1, or in t+2 when it yields, and the bank slice keeps its word address for that cycle. The write data register is not loaded again before the macro has taken the write, because no other write is planned for the bank in t+1.
+A write planned for cycle t loads the write data register from the receive lanes at the end of t. Its request is registered in t+1, or in t+2 when it yields, and the bank slice then keeps its word address for that cycle. A yielded write still finds its data in the register, because a write yields only when no other write is planned for its bank in t+1.
 
 - Each bank is clocked a branch and a leaf stage ahead of its slice registers (Clock distribution). The clock trial measured 46 to 54 ps at SS and 27 to 33 ps at FF at placement, and the lines below take 50 ps at SS.
 - The read cycle leaves about 690 ps for the wire from the macro to the slice register. That is 941 ps plus the 50 ps of the early bank clock, less the macro's clock-to-output of 218 ps (240 ps with the 10% derate that its typical-only view carries), about 30 ps of setup and 28 ps of uncertainty (*estimate*).
