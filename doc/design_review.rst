@@ -519,8 +519,8 @@ Two changes were given with the requirements to a reviewer who had no part in th
    * - R40
      - The pipeline model of the Protocol model writes a chunk in the cycle that claims its bank, and has no write that gives way. Its checks that a word is read only after its write and written only by its owner therefore never meet a write that reaches the macro a cycle late, and the margin for the last chunk of a cell (macro at the fourth cycle after the STORED mark, earliest read at the seventh) rests on a trace alone.
      - medium
-     - Open. Add the yield to the pipeline model (a write of either phase that gives way to a read is done in the next cycle, which no read may use) and run ``make model`` again.
-     - Protocol model, pipeline
+     - Fixed: in the pipeline model any write may yield to a read of its bank and is then done in the next cycle, which is claimed, and every bank takes at most one access per cycle. The model passes with 1,050,012 states, and a yielded write done a cycle late or left unclaimed makes it fail on two accesses to one bank. It checks the last chunk with a margin of one cycle, and the RTL's three cycles rest on the bank's simulation check.
+     - Protocol model: pipeline, yield_late and yield_read_claimed (``make model``)
    * - R41
      - The testbench still expects the tx logic in reset from the first clk_tx edge after ``tx_rst_n`` falls, while the Interface specification (tx reset alone) lets the packet bus run up to the second. With and without the bank write yield, test=resets reports "pkt_valid high during a tx reset" after its tx resets and fails tx_reset_damaged_cell and tx_reset_first_cycle, and test=crossings fails tx_reset_phase_0 to 3. No row of tb/pending covers these runs, so the bench check fails, and the second-edge rule is checked by no passing run.
      - medium

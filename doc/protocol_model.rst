@@ -60,28 +60,56 @@ Pipeline model
 --------------
 
 One rule firing is one ``clk_core`` cycle. Its inputs are chosen freely: a
-start beat on a ``clk_rx`` edge, whether the receive side writes its next chunk,
-``fab_err`` on the last chunk, whether eligible timeouts have expired, the
-source that selection picks among the ready ones, and whether the packer hands
-a chunk on. Every register is read at the start of the cycle and written at its
-end, in this order of stages:
+start beat on a ``clk_rx`` edge, whether the receive side writes its next chunk
+and whether that write may yield, ``fab_err`` on the last chunk, whether
+eligible timeouts have expired, the source that selection picks among the ready
+ones, and whether the packer hands a chunk on. An input that cannot change the
+cycle (a write with no cell in progress, an expiry with no timeout armed for
+the picked source, a hand-on from an empty packer) is held low, so that no
+successor is generated twice. Every register is read at the start of the cycle
+and written at its end, in this order of stages:
 
-1. chunk write, which claims its bank for the cycle;
-2. descriptor read for the cell selected in the previous cycle;
-3. select, from the slot and expected registers;
-4. window check, pending mark and allocation at the start beat;
-5. gather reads, up to two chunks of the stream on two different banks not
-   claimed by the write, freed at issue, limited by the packer space;
-6. select effects, with the expected number advanced;
-7. descriptor write and STORED, or the words freed and DROPPED on ``fab_err``;
-8. one credit message to the fabric on each ``clk_rx`` edge.
+1. the write that yielded in the previous cycle, which claims its bank;
+2. chunk write, where a write that cannot yield claims its bank and a write
+   that may yield waits for the reads;
+3. descriptor read for the cell selected in the previous cycle;
+4. select, from the slot and expected registers;
+5. window check, pending mark and allocation at the start beat;
+6. gather reads, up to two chunks of the stream on two different banks that
+   are not claimed, freed at issue, limited by the packer space;
+7. the write that may yield, done now if no read took its bank and otherwise
+   in the next cycle (stage 1);
+8. select effects, with the expected number advanced;
+9. descriptor write and STORED, or the words freed and DROPPED on ``fab_err``,
+   without waiting for a last write that yielded;
+10. one credit message to the fabric on each ``clk_rx`` edge.
+
+Any write may yield, which covers the writes of the cell in progress and those
+of a new cell. A yield needs a bank with no write in the next cycle. In the
+model this always holds, because one cell is received at a time and its
+consecutive chunks are on different banks.
 
 Every bank word has an owner (source, number, chunk) from allocation until the
-read that frees it, and a data tag set by the write. The checks are: a word is
-written only by its owner, read only while owned and written, and returns the
-owner's chunk; the descriptor read returns the selected cell; the credit
-message order and counts are checked by the fabric as in the message model;
-credits balance; and the same liveness property.
+read that frees it, and a data tag set by the write. The checks are:
+
+- a bank takes one access per cycle, whether a read, a write or a write that
+  yielded;
+- a word is written only by its owner, read only while owned and written, and
+  returns the owner's chunk;
+- a last write that yielded for a cell that ended with ``fab_err`` finds its
+  word free and not yet taken by another cell;
+- the descriptor read returns the selected cell;
+- the credit message order and counts are checked by the fabric as in the
+  message model, and credits balance;
+- the same liveness property as in the message model.
+
+A cell is marked STORED in the cycle of its last planned write. When that write
+yields it is done in the next cycle, and the earliest read of the word comes in
+the cycle after that (selection, then the descriptor read and the chunk read in
+one cycle). The model therefore checks the last chunk of a cell with a margin of
+one cycle between its write and its first read, where the RTL has three (last
+write request registered by the fourth cycle after the mark, first read request
+at the seventh).
 
 Sizes and results
 -----------------
@@ -99,7 +127,7 @@ Sizes and results
        3 chunks, reserve 1 (pool 3), queue 2, loss, ``fab_err``, timeout and
        reset
      - 2,213,635
-     - 98 s
+     - 122 s
      - no error
    * - reserve_0
      - 2 sources, window 4, numbers mod 8, 3 banks of 4 words, cells of 1 to
@@ -110,18 +138,49 @@ Sizes and results
    * - reserve_1
      - as reserve_0 with reserve 1 (pool 3)
      - 187,296
-     - 7 s
+     - 9 s
      - no error
    * - pipeline
      - 2 sources, window 2, numbers mod 4, 2 banks of 3 words, cells of 1 or
-       2 chunks, pool 1, queue 2, packer space 2 chunks
-     - 989,852
-     - 161 s
+       2 chunks, pool 1, queue 2, packer space 2 chunks, writes that yield
+     - 1,050,012
+     - 230 s
      - no error
+   * - yield_late
+     - as pipeline, with a write that yielded done two cycles later
+     - 1,700 to 4,700
+     - under 1 s
+     - fails as expected (two accesses)
+   * - yield_read_claimed
+     - as pipeline, with no claim for a write that yielded
+     - 6,300 to 16,000
+     - under 1 s
+     - fails as expected (two accesses)
 
-The times are for four threads. Liveness is included in every run and takes
-most of the pipeline time. The failing run stops at its first error, so its
-state count depends on the thread schedule.
+The times are for four threads, and ``make model`` takes about seven minutes
+with compilation. Liveness is included in every run and takes about three
+quarters of the pipeline time, on one thread. The failing runs stop at their
+first error, so their state counts depend on the thread schedule.
+
+Planted faults
+--------------
+
+Two faults in the bank write yield are applied to a copy of ``pipeline.m`` from
+``tests/faults/model/``. Each must make the checker fail, and ``run.sh`` counts
+the run as passed only when it fails on the expected assertion.
+
+``yield_late.patch`` holds a write that yielded for one more cycle, while its
+claim stays in the cycle after the yield. The checker stops on "bank takes two
+accesses in one cycle". In the shortest trace a cell of one chunk has its only
+write yield to a read of another cell on bank 1 and is marked STORED in that
+cycle. It is selected in the next cycle, and in the cycle after that its chunk
+read meets the late write on bank 1.
+
+``yield_read_claimed.patch`` drops the claim for a write that yielded. The
+checker stops on the same assertion. In the shortest trace the first chunk of
+source 0 yields to the reads of source 1's cell 0 on bank 0, and in the next
+cycle the gather reads source 1's cell 1 from bank 0 while the yielded write is
+done there.
 
 What the models leave out
 -------------------------
@@ -138,6 +197,13 @@ What the models leave out
 - The receive side writes one chunk per core cycle and one cell at a time. The
   real receive writes up to three chunks per ``clk_rx`` cycle and overlaps the
   end of one cell with the start of the next.
+- Any write may yield, and the RTL's rule that writes of the cell in progress
+  yield in the even-phase cycle and writes of a new cell in the odd-phase cycle
+  is not modelled. The pipeline depths from the STORED mark to the last write
+  request and to the first read request are shorter in the model, so the RTL's
+  margin of three cycles for the last chunk is not proved here. Each bank
+  checks it in simulation, where a read must find its word written since the
+  last read of that word.
 - The packer space is counted in chunks, not bytes, and the packer flush rule
   is not modelled.
 - Selection picks any ready source rather than the round-robin one, which

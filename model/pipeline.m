@@ -93,6 +93,11 @@ var
   receive_words: array [chunk_index_t] of word_t;
   receive_written: 0 .. MAX_CHUNKS;
 
+  deferred: boolean;            -- a write that gave way, due this cycle
+  deferred_bank: bank_t;
+  deferred_word: word_t;
+  deferred_tag: tag_t;
+
   stream: array [0 .. DESCRIPTORS - 1] of stream_entry_t;
   stream_count: 0 .. DESCRIPTORS;
   read_count: 0 .. 2;           -- chunks on the read buses
@@ -233,6 +238,7 @@ begin
   end;
   pointer := 0;
   receiving := false;
+  deferred := false;
   stream_count := 0;
   read_count := 0;
   packer_used := 0;
@@ -313,13 +319,39 @@ begin
   return (entry.start + chunk) % BANKS;
 end;
 
-procedure read_chunk(position: 0 .. DESCRIPTORS - 1; var claimed: array [bank_t] of boolean);
+procedure take_bank(bank: bank_t; var accessed: array [bank_t] of boolean);
+begin
+  assert !accessed[bank] "bank takes two accesses in one cycle";
+  accessed[bank] := true;
+end;
+
+-- The words of a cell that ends with fab_err are freed at its end, so a last
+-- write that gave way finds its word free in the next cycle.
+procedure write_chunk(bank: bank_t; word: word_t; tag: tag_t;
+                      var accessed: array [bank_t] of boolean);
+begin
+  take_bank(bank, accessed);
+  alias target: banks[bank][word] do
+    if target.owned then
+      assert tag_equal(target.owner, tag) "chunk written to a word it does not own";
+      target.data := tag;
+    else
+      assert slots[tag.source][tag.seq % WINDOW] = DROPPED
+        "chunk written to a word it does not own";
+    end;
+  end;
+end;
+
+procedure read_chunk(position: 0 .. DESCRIPTORS - 1;
+                     var claimed: array [bank_t] of boolean;
+                     var accessed: array [bank_t] of boolean);
 var bank: bank_t;
     word: word_t;
 begin
   alias entry: stream[position] do
     bank := stream_bank(entry, entry.next_chunk);
     word := entry.words[entry.next_chunk];
+    take_bank(bank, accessed);
     alias target: banks[bank][word] do
       assert target.owned & target.owner.source = entry.source &
         target.owner.seq = entry.seq & target.owner.chunk = entry.next_chunk
@@ -341,13 +373,19 @@ begin
 end;
 
 -- Inputs of one cycle: a start beat of in-flight cell (s, n) or none, whether
--- the receive side writes its next chunk, fab_err on the last chunk, whether
--- every eligible reorder timeout has expired, the source that the
--- round-robin picks, and whether the packer hands a chunk on.
+-- the receive side writes its next chunk, whether that write may give way to
+-- a read, fab_err on the last chunk, whether every eligible reorder timeout
+-- has expired, the source that the round-robin picks, and whether the packer
+-- hands a chunk on.
 procedure core_cycle(start_beat: boolean; s: source_t; n: seq_t;
-                     write: boolean; fab_err: boolean; expired: boolean;
-                     pick: source_t; drain: boolean);
-var claimed: array [bank_t] of boolean;
+                     write: boolean; yield: boolean; fab_err: boolean;
+                     expired: boolean; pick: source_t; drain: boolean);
+var claimed: array [bank_t] of boolean;       -- seen by the gather
+    accessed: array [bank_t] of boolean;      -- taken at the macro
+    tag: tag_t;
+    yielding: boolean;
+    yield_bank: bank_t;
+    yield_word: word_t;
     old_expected: seq_t;
     selected: boolean;
     start: bank_t;
@@ -357,6 +395,7 @@ var claimed: array [bank_t] of boolean;
 begin
   for b: bank_t do
     claimed[b] := false;
+    accessed[b] := false;
   end;
 
   -- packer input from the reads of the last cycle
@@ -366,18 +405,35 @@ begin
     packer_used := packer_used - 1;
   end;
 
+  -- write that gave way in the last cycle
+  if deferred then
+    claimed[deferred_bank] := true;
+    write_chunk(deferred_bank, deferred_word, deferred_tag, accessed);
+    deferred := false;
+    undefine deferred_bank;
+    undefine deferred_word;
+    undefine deferred_tag;
+  end;
+
   -- chunk write
+  -- A write that may yield leaves its bank to the gather and is done after
+  -- the reads of the cycle, or in the next cycle if a read took the bank.
   finished := false;
+  yielding := false;
   if receiving & write then
     bank := (receive_start + receive_written) % BANKS;
     word := receive_words[receive_written];
-    alias target: banks[bank][word] do
-      assert target.owned & target.owner.source = receive_source &
-        target.owner.seq = receive_seq & target.owner.chunk = receive_written
-        "chunk written to a word it does not own";
-      target.data := target.owner;
+    tag.source := receive_source;
+    tag.seq := receive_seq;
+    tag.chunk := receive_written;
+    if yield then
+      yielding := true;
+      yield_bank := bank;
+      yield_word := word;
+    else
+      claimed[bank] := true;
+      write_chunk(bank, word, tag, accessed);
     end;
-    claimed[bank] := true;
     receive_written := receive_written + 1;
     finished := receive_written = receive_chunks;
   end;
@@ -462,15 +518,27 @@ begin
   if stream_count > 0 & packer_used < PACKER_CHUNKS then
     if stream[0].described & stream[0].kind = DELIVER then
       if !claimed[stream_bank(stream[0], stream[0].next_chunk)] then
-        read_chunk(0, claimed);
+        read_chunk(0, claimed, accessed);
         if stream_count > 0 & packer_used + 1 < PACKER_CHUNKS then
           if stream[0].described & stream[0].kind = DELIVER then
             if !claimed[stream_bank(stream[0], stream[0].next_chunk)] then
-              read_chunk(0, claimed);
+              read_chunk(0, claimed, accessed);
             end;
           end;
         end;
       end;
+    end;
+  end;
+
+  -- a write that may yield gives way to a read of its bank
+  if yielding then
+    if accessed[yield_bank] then
+      deferred := true;
+      deferred_bank := yield_bank;
+      deferred_word := yield_word;
+      deferred_tag := tag;
+    else
+      write_chunk(yield_bank, yield_word, tag, accessed);
     end;
   end;
 
@@ -549,23 +617,30 @@ begin
   rx_edge := !rx_edge;
 end;
 
-ruleset write: boolean; fab_err: boolean; expired: boolean; pick: source_t; drain: boolean do
+ruleset write: boolean; yield: boolean; fab_err: boolean; expired: boolean;
+        pick: source_t; drain: boolean do
   rule "core cycle"
-    (fab_err -> (receiving & write & receive_written + 1 = receive_chunks)) &
+    (write -> receiving) &
+    (yield -> write) &
+    (fab_err -> (write & receive_written + 1 = receive_chunks)) &
+    (expired -> timeout_ready(pick)) &
+    (drain -> packer_used + read_count > 0) &
     (any_ready(expired) -> ready(pick, expired))
   ==>
   begin
-    core_cycle(false, pick, 0, write, fab_err, expired, pick, drain);
+    core_cycle(false, pick, 0, write, yield, fab_err, expired, pick, drain);
   end;
 
   ruleset s: source_t; n: seq_t do
     rule "core cycle with a start beat"
       rx_edge & !receiving & sent_cells[s][n].in_flight &
-      (fab_err -> false) &
+      !write & !yield & !fab_err &
+      (expired -> timeout_ready(pick)) &
+      (drain -> packer_used + read_count > 0) &
       (any_ready(expired) -> ready(pick, expired))
     ==>
     begin
-      core_cycle(true, s, n, write, fab_err, expired, pick, drain);
+      core_cycle(true, s, n, write, yield, fab_err, expired, pick, drain);
     end;
   end;
 end;

@@ -5,9 +5,9 @@ model_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir=${MODEL_BUILD:-$model_dir/../build/model}
 mkdir -p "$build_dir"
 
-for tool in rumur cc timeout; do
+for tool in rumur cc timeout patch; do
   if ! command -v "$tool" >/dev/null 2>&1; then
-    echo "model: $tool not found (apt-get install rumur gcc)" >&2
+    echo "model: $tool not found (apt-get install rumur gcc patch)" >&2
     exit 1
   fi
 done
@@ -16,7 +16,8 @@ passed=0
 failed=0
 
 # One checker run. The expected outcome is "pass" or the text of the assertion
-# that must fail. Constants are overridden as NAME=VALUE.
+# that must fail. Constants are overridden as NAME=VALUE, and a planted fault
+# is given as the path of a patch from the repository root.
 check() {
   name=$1
   source=$2
@@ -26,7 +27,14 @@ check() {
   copy=$build_dir/$name.m
   cp "$model_dir/$source" "$copy"
   for setting in "$@"; do
-    sed -i "s/^  ${setting%%=*}: [^;]*;/  ${setting%%=*}: ${setting#*=};/" "$copy"
+    case $setting in
+      *.patch)
+        patch --quiet "$copy" < "$model_dir/../$setting"
+        ;;
+      *)
+        sed -i "s/^  ${setting%%=*}: [^;]*;/  ${setting%%=*}: ${setting#*=};/" "$copy"
+        ;;
+    esac
   done
 
   rumur --threads 4 --deadlock-detection stuck --pack-state off \
@@ -79,6 +87,12 @@ check reserve_1 messages.m pass \
 
 # CORE PIPELINE
 check pipeline pipeline.m pass
+
+# PLANTED FAULTS IN THE BANK WRITE YIELD
+check yield_late pipeline.m "bank takes two accesses in one cycle" \
+  tests/faults/model/yield_late.patch
+check yield_read_claimed pipeline.m "bank takes two accesses in one cycle" \
+  tests/faults/model/yield_read_claimed.patch
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
