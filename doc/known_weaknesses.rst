@@ -6,6 +6,7 @@ These are the weaknesses of the design and the flow that are known and not yet f
 - The allocation reserve that the protocol model proves (44 words a bank) leaves a chunk pool of 96, so at most 161 of the 512 bank words are ever credited, and reordering behind a missing head quickly leaves other sources with only their head reserves. The smallest safe reserve lies between about 26 and 44 (Protocol model, Allocation reserve).
 - first_byte_cycles is 32 in its worst case, exactly the limit.
 - Cells of 65 bytes enter the chunk stream at 32.5 bytes per core cycle against the 32 needed (two chunks of one cell a cycle), a margin of about 1.5%.
+- The Protocol model's pipeline is shorter than the RTL's: it checks a one-cycle gap between a yielded last write and the cell's first read, where the RTL has three. That margin rests on rob_bank's simulation check that every read finds its word written. The model lets any write yield and does not model the phase rule.
 - The testbench is built at 8 banks only: its chunk pool is the 8-bank value and a bench may not override parameters. The 9-bank build was run only in scratch copies of the bench, where test=errors fails with and without the bank write yield (it assumes 8 banks) and test=resets failed once on its stimulus condition (one of the two tx resets it needs inside a cell landed there).
 - The final layout's 117,914 cells include about 19,600 hold buffers after the stock tree. With the new tree, hold repair after it needed 1,752 buffers in func and 304 in shift (cts 6). The planned size is now derived from the synthesis netlist (about 100,000 placed cells, Cells and area), and ``make cell-classes`` counts tree and hold buffers apart from the function's cells.
 - Four of the 30 mutants and one of the 20 control mutants survive. None changes an output that the interface specification defines: 11 and 100 rewrite the last descriptor slot with the word it holds, 15 holds a packer clock gate open whose flops keep their own write conditions, 19 drops the reset of an end-byte field that is only read with its marker bit, and 25 moves the round-robin start after reset, where the order across sources is free.

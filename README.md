@@ -96,7 +96,7 @@ The project needs the installed `signoff` command, which is its sign-off (see `s
 | `make clock-report-file` | the hand-off clock report, `build/flow/reports/clock_report.txt` |
 | `make layout-picture` | the routed layout picture from the final GDS, copied to `runs/route_layout.png` outside the target |
 | `make floorplan-picture` | the floorplan picture from the final database (macros named, cells coloured by unit), copied to `runs/floorplan.png` outside the target |
-| `make model` | the Murphi protocol models (outside CI, about five minutes) |
+| `make model` | the Murphi protocol models and their two planted faults (outside CI, about seven minutes) |
 
 `build/` is a link to a folder outside the checkout on the development machine, and a plain folder elsewhere.
 
