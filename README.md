@@ -6,11 +6,11 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the floorplan of final 13, drawn from its database by `make floorplan-picture`: the eight data banks and the descriptor register file named, and the cells coloured by the unit that their flip-flops or output cones belong to. The routed layout of the same run is in runs/route_layout.png (`make layout-picture`).
 
-**Status: signed off, not released.** `signoff run --record` on final 13 (signoff 8, 56 minutes) reads SIGNOFF PASS, with 28 groups passed and six not applicable (runs/16_slew_repeaters.rst). Final 13 is route 9 (the cts 13 tree, with repair at global route on wires scaled to the routed extraction), with repeaters on the 7 routed nets that stayed over the slew limit with SL drivers (`make repeat`, a route of the 14 changed nets only), and then the threshold-voltage ECO, which swaps 602 cells between flavours and changes no wire. Its stages from the repeaters on were built by `make`, but route 9's global route was resumed outside make after a session ended for memory, and no build of the layout from a clean checkout has been run yet. That build (`make signoff` from a clean clone) is the release run, and it has not been completed.
+**Status: not signed off.** The RTL changed after the last signed-off layout. Two design faults were mended, bank writes that yield to chunk reads so that the packet bus carries a full beat at every clk_tx edge while stored cells wait, and domain reset synchronizers whose output changes only at an edge of its own clock (runs/17_write_yield_and_reset_edges.rst). The RTL checks pass on the new RTL (bench 3), and the own reset check passes on the RTL and the synthesized netlist. A new layout run of the changed RTL has reached global route with repair (groute 11, no overflow); the detailed route, the repeater and threshold-voltage stages, the final stage and sign-off have not been run on it. The figures below from signoff 8 and clock 13 are of final 13, the layout of the RTL before these changes, which read SIGNOFF PASS (signoff 8, runs/16_slew_repeaters.rst) and no longer matches the RTL. Final 13's stages from the repeaters on were built by `make`, but route 9's global route was resumed outside make after a session ended for memory.
 
 ## RTL freeze
 
-The RTL was frozen at commit a2a3cc0. After the freeze an RTL change needs a reason from a timing or layout report, a review finding or a failing test, given in its commit. One such change has been made: 71b4953 masks `crd_init`, `crd_valid` and `pkt_valid` while the dividers hold clk_rx and clk_tx, because every gate-level run and the RTL bench from random starts failed at power-up. It synthesizes to 94,177 standard cells of 11,771 um2, and the die stays 306.2 x 154.4 um (Moreen-ROB specification, Outline).
+The RTL was frozen at commit a2a3cc0. After the freeze an RTL change needs a reason from a timing or layout report, a review finding or a failing test, given in its commit. Three such changes have been made. 71b4953 masks `crd_init`, `crd_valid` and `pkt_valid` while the dividers hold clk_rx and clk_tx, because every gate-level run and the RTL bench from random starts failed at power-up. 2a3e459 takes each domain reset into its logic only at an edge of its clock, because a reset that fell late in a cycle reached some flops of a register at one edge and the rest at the next. 4695758 lets a bank write yield to a chunk read, because the read stream followed the write sweep and the packet bus missed clk_tx edges while stored cells waited. The RTL now synthesizes to 94,865 standard cells of 11,851 um2 (synth 5), and the die stays 306.2 x 154.4 um (Moreen-ROB specification, Outline).
 
 ## Targets and results
 
@@ -89,7 +89,7 @@ The project needs the installed `signoff` command, which is its sign-off (see `s
 | `make early` | `signoff run --early` on the placed database |
 | `make four-state`, `make scan-shift` | the Icarus reset check with every control output known after reset, and a pattern through all 32 scan chains of the placed netlist |
 | `make cts`, `groute`, `route`, `repeat`, `vt`, `final` | the later stages: clock tree with timing repair, global route with repair on wires scaled to the routed extraction, detailed route (`ROUTE_ITERATIONS`, default 30), a repeater on each routed net that stays over the slew limit with an SL driver (then a route of the changed nets, or of the whole layout along the kept guides), the threshold-voltage ECO on the routed database (cells swapped between R, L and SL flavours for setup, slew and hold, one corner and mode a session, with no cell moved and no wire changed), and the final database, GDS, SPEF and Liberty views in `build/flow/handoff/`; `final` reads the database named by `FINAL_FROM` (default `vt`) |
-| `make eco`, `eco2` | the repeater ECO rounds on the routed database (leaves split at macros, setup, slew and hold repair, then a route of the changed nets or of the whole layout); not on the path to the final layout, since their routes did not converge |
+| `make eco`, `eco2` | the repeater ECO rounds on the routed database (leaves split at macros, setup, slew and hold repair, then a route of the changed nets or of the whole layout); not on the path to the final layout, since their routes did not converge; they were last run in eco 10 (runs/14_eco_9_and_routed_wire_calibration.rst, recorded at e364723), and neither the build nor CI runs them |
 | `make handoff` | from the final database: the TT Liberty view, standalone constraints per mode and corner, the scan chain definition (STIL), the pin order as placed, the clock report and a manifest in `build/flow/handoff/`, each view read back by the tool that consumes it (Integration notes, Hand-off views) |
 | `make handoff-fault` | each hand-off check on a damaged copy of its input, on which it must fail |
 | `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` in full (passes only on SIGNOFF PASS), then each check of our own below; a table of every step is written to `build/signoff/steps/summary.txt` |
