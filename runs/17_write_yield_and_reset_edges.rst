@@ -83,3 +83,24 @@ Bench 3
 -------
 
 ``make bench`` (``signoff run --only lock,design,bench,coverage,mutants``, 8 threads) at 8573ff7: lock, design, bench 17 of 17, coverage and mutants pass. packet_bytes_per_cycle 32.00, first_byte_cycles 32, fabric 30.55 bytes per core cycle with arbitrary lengths, lines and branches 100%, mutants 26 of 30 and 19 of 20 with the survivors of earlier runs (11, 15, 19, 25, 100). ``signoff run --only gatesim`` on the synthesized netlist passed its 12 runs from every start (292 s); the final netlist did not exist yet.
+
+Layout run
+----------
+
+``make groute THREADS=8`` ran the changed RTL from synthesis to global route (synth 5, place 9, cts 14, groute 11), about 2 h 40 min in all. It started from a copy of the RTL whose bank checks and comments were finished later. The synthesized netlist of the final RTL is byte for byte the same, so the stages after synthesis stand for it, and ``make`` reran only synthesis.
+
+.. code-block:: text
+
+   place 9     clk_core +18.4 ps, clk_tx +44.3 ps at SS (placement parasitics), 95,493 cells,
+               utilization 56.5%
+   cts 14      after the tree -479.0 ps (88 endpoints); after repair +8.9 ps at SS
+   groute 11   global route 0 overflow, 1,651,621 um, 24 min 57 s
+               after global route                  -165.0 ps (433 endpoints)
+               signal wires scaled by 1.15         -287.4 ps (1,888) -> -34.5 ps (8) after repair
+               platform wire values after repair   +43.2 ps, SS hold +26.5 ps
+               hold cells at global route          func 432, shift 147
+               clock report on the guides          every target met (SS clk_core 287.9 to 328.9 ps,
+                                                   skew 41.0 ps; clk_rx skew 52.1; clk_tx 31.6)
+               slew                                8 pins over at SS on global-route parasitics
+
+For comparison, g10, the global route of final 13's tree, read -149.4 ps on 93 endpoints with wires scaled and -58.0 ps on platform values (runs/14_eco_9_and_routed_wire_calibration.rst).

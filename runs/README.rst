@@ -676,3 +676,33 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - as signoff 8
      - 18 of 19 steps passed; scan-shift failed on a missing chain list (fixed in a515699, then passed on its own); every own clock target met (clock 13)
      - 16_slew_repeaters.rst
+   * - bench 3
+     - 8573ff7
+     - ``make bench`` (lock, design, bench, coverage, mutants), 8 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17 of 17 bench items, a full beat at every judged clk_tx edge in the drain and line-rate checks; coverage 100%; mutants 26 of 30 and 19 of 20
+     - 17_write_yield_and_reset_edges.rst
+   * - synth 5
+     - 8573ff7
+     - synthesis of the RTL with bank writes that yield and edge-aligned resets (the layout run's netlist, byte for byte the same as that of the layout's first RTL copy)
+     - n/a (ideal)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 94,865 standard cells, 11,850.5 um2; 16,260 flops
+     - 17_write_yield_and_reset_edges.rst
+   * - place 9, cts 14, groute 11
+     - 8573ff7
+     - ``make groute THREADS=8`` from synth 5 (placement, tree, global route with repair on wires scaled by 1.15), about 2 h 40 min with synthesis
+     - place +18.4 ps; cts +8.9 ps after repair; groute +43.2 ps (-34.5 ps on 8 endpoints with wires scaled)
+     - 0
+     - SS +26.5 ps; func 432 and shift 147 hold cells at global route
+     - 0 (placement's own global route: 1,070)
+     - n/a
+     - 103,265 instances after global route; 8 slew pins over at SS on global-route parasitics; clock report on the guides: every target met
+     - 17_write_yield_and_reset_edges.rst
