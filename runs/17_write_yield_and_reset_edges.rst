@@ -82,7 +82,7 @@ Both changes were reviewed as the plan was (design review R38 to R42). Two fault
 Bench 3
 -------
 
-``make bench`` (``signoff run --only lock,design,bench,coverage,mutants``, 8 threads) at 8573ff7: lock, design, bench 17 of 17, coverage and mutants pass. packet_bytes_per_cycle 32.00, first_byte_cycles 32, fabric 30.55 bytes per core cycle with arbitrary lengths, lines and branches 100%, mutants 26 of 30 and 19 of 20 with the survivors of earlier runs (11, 15, 19, 25, 100). ``signoff run --only gatesim`` on the synthesized netlist passed its 12 runs from every start (292 s); the final netlist did not exist yet.
+``make bench`` (``signoff run --only lock,design,bench,coverage,mutants``, 8 threads) at 8573ff7: lock, design, bench 17 of 17, coverage and mutants pass. packet_bytes_per_cycle 32.00, first_byte_cycles 32, fabric 30.55 bytes per core cycle with arbitrary lengths, lines and branches 100%, mutants 26 of 30 and 19 of 20 with the survivors of earlier runs (11, 15, 19, 25, 100). ``signoff run --only gatesim`` on the synthesized netlist passed its 12 runs from every start (292 s); the final netlist did not exist yet. ``bash .ci/run`` in a clean clone at dc50ea5 with an empty HOME printed ``ci: 10 passed, 0 failed`` (bench, four-state and its fault, the reset check on the RTL and its two faults, flow-ci, the reset check on the synthesized netlist, early, scan shift and its fault).
 
 Layout run
 ----------
