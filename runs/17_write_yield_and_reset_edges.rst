@@ -104,3 +104,12 @@ Layout run
                slew                                8 pins over at SS on global-route parasitics
 
 For comparison, g10, the global route of final 13's tree, read -149.4 ps on 93 endpoints with wires scaled and -58.0 ps on platform values (runs/14_eco_9_and_routed_wire_calibration.rst).
+
+``make route THREADS=8`` from groute 11 (route 10) was started to see how the router begins on the new global route, and was stopped after its first iteration so that the session could end with nothing running. Nothing was written.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 72547.
+   [INFO DRT-0267] cpu time = 08:42:15, elapsed time = 01:07:49, memory = 37926.20 (MB), peak = 39681.29 (MB)
+
+Route 6 had 78,131 violations after its first iteration. This one took twice the 33 minutes of route 1's first iterations; for its first half it ran beside a CI run. The detailed route, the repeater and threshold-voltage stages, the final stage and sign-off of the changed RTL are still to run.

@@ -706,3 +706,13 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - n/a
      - 103,265 instances after global route; 8 slew pins over at SS on global-route parasitics; clock report on the guides: every target met
      - 17_write_yield_and_reset_edges.rst
+   * - route 10
+     - 8573ff7
+     - ``make route THREADS=8`` from groute 11, stopped after the router's first iteration (1 h 8 min, peak 39.7 GB) to end the session; nothing written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72,547 after iteration 0
+     - n/a
+     - 17_write_yield_and_reset_edges.rst

@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the floorplan of final 13, drawn from its database by `make floorplan-picture`: the eight data banks and the descriptor register file named, and the cells coloured by the unit that their flip-flops or output cones belong to. The routed layout of the same run is in runs/route_layout.png (`make layout-picture`).
 
-**Status: not signed off.** The RTL changed after the last signed-off layout. Two design faults were mended, bank writes that yield to chunk reads so that the packet bus carries a full beat at every clk_tx edge while stored cells wait, and domain reset synchronizers whose output changes only at an edge of its own clock (runs/17_write_yield_and_reset_edges.rst). The RTL checks pass on the new RTL (bench 3), and the own reset check passes on the RTL and the synthesized netlist. A new layout run of the changed RTL has reached global route with repair (groute 11, no overflow); the detailed route, the repeater and threshold-voltage stages, the final stage and sign-off have not been run on it. The figures below from signoff 8 and clock 13 are of final 13, the layout of the RTL before these changes, which read SIGNOFF PASS (signoff 8, runs/16_slew_repeaters.rst) and no longer matches the RTL. Final 13's stages from the repeaters on were built by `make`, but route 9's global route was resumed outside make after a session ended for memory.
+**Status: not signed off.** The RTL changed after the last signed-off layout. Two design faults were mended, bank writes that yield to chunk reads so that the packet bus carries a full beat at every clk_tx edge while stored cells wait, and domain reset synchronizers whose output changes only at an edge of its own clock (runs/17_write_yield_and_reset_edges.rst). The RTL checks pass on the new RTL (bench 3), and the own reset check passes on the RTL and the synthesized netlist. A new layout run of the changed RTL has reached global route with repair (groute 11: no overflow, +43.2 ps at SS, every clock target met on the guides). Its detailed route was started and stopped after the first iteration, and the detailed route, the repeater and threshold-voltage stages, the final stage, sign-off and the own checks after the tree have not been run on it. The figures below from signoff 8 and clock 13 are of final 13, the layout of the RTL before these changes, which read SIGNOFF PASS (signoff 8, runs/16_slew_repeaters.rst) and no longer matches the RTL. Final 13's stages from the repeaters on were built by `make`, but route 9's global route was resumed outside make after a session ended for memory.
 
 ## RTL freeze
 
