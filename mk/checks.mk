@@ -104,11 +104,15 @@ clock-report-file: $(CLOCK_REPORT_DB)
 
 # WHOLE SIGN-OFF
 # Only SIGNOFF PASS passes this step. OPEN, with items still pending, does not.
+# SIGNOFF_RECORD=1 adds --record, which writes this run's main figures to runs/signoff.csv;
+# use it after a change that moves them, and commit the file. Without it, the run's record
+# check compares its figures with the file.
 SIGNOFF_OUT := build/signoff/moreen_rob
+SIGNOFF_RECORD ?=
 
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log
 
 # Every step runs whatever the steps before it gave, and the target fails at the end if
