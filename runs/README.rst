@@ -716,3 +716,13 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 72,547 after iteration 0
      - n/a
      - 17_write_yield_and_reset_edges.rst
+   * - route 11
+     - 8573ff7
+     - detailed route from groute 11 in ``make signoff THREADS=8`` (30 iterations at most), stopped when the repeater stage began; 6_route.odb written
+     - -15.9 ps (routed extraction, outside make)
+     - -32.4 ps
+     - SS +25.1 ps (fast corner not timed)
+     - n/a
+     - 0 after iteration 13 (4 h 58 min, peak 42.6 GB)
+     - wire 1,444,906 um, 1,642,594 vias; 33 slew pins over at SS, worst 521.0 ps
+     - 18_route_11.rst

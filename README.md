@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the floorplan of final 13, drawn from its database by `make floorplan-picture`: the eight data banks and the descriptor register file named, and the cells coloured by the unit that their flip-flops or output cones belong to. The routed layout of the same run is in runs/route_layout.png (`make layout-picture`).
 
-**Status: not signed off.** The RTL changed after the last signed-off layout. Two design faults were mended, bank writes that yield to chunk reads so that the packet bus carries a full beat at every clk_tx edge while stored cells wait, and domain reset synchronizers whose output changes only at an edge of its own clock (runs/17_write_yield_and_reset_edges.rst). The RTL checks pass on the new RTL (bench 3), and the own reset check passes on the RTL and the synthesized netlist. A new layout run of the changed RTL has reached global route with repair (groute 11: no overflow, +43.2 ps at SS, every clock target met on the guides). Its detailed route was started and stopped after the first iteration, and the detailed route, the repeater and threshold-voltage stages, the final stage, sign-off and the own checks after the tree have not been run on it. The figures below from signoff 8 and clock 13 are of final 13, the layout of the RTL before these changes, which read SIGNOFF PASS (signoff 8, runs/16_slew_repeaters.rst) and no longer matches the RTL. Final 13's stages from the repeaters on were built by `make`, but route 9's global route was resumed outside make after a session ended for memory.
+**Status: not signed off.** The RTL changed after the last signed-off layout. Two design faults were mended, bank writes that yield to chunk reads so that the packet bus carries a full beat at every clk_tx edge while stored cells wait, and domain reset synchronizers whose output changes only at an edge of its own clock (runs/17_write_yield_and_reset_edges.rst). The RTL checks pass on the new RTL (bench 3), and the own reset check passes on the RTL and the synthesized netlist. A new layout run of the changed RTL has reached detailed route by `make` (groute 11: no overflow, +43.2 ps at SS, every clock target met on the guides; route 11: no router violation after 14 iterations, runs/18_route_11.rst). The repeater and threshold-voltage stages, the final stage, sign-off and the own checks after the tree have not been run on it. The figures below from signoff 8 and clock 13 are of final 13, the layout of the RTL before these changes, which read SIGNOFF PASS (signoff 8, runs/16_slew_repeaters.rst) and no longer matches the RTL. Final 13's stages from the repeaters on were built by `make`, but route 9's global route was resumed outside make after a session ended for memory.
 
 ## RTL freeze
 
@@ -92,7 +92,7 @@ The project needs the installed `signoff` command, which is its sign-off (see `s
 | `make eco`, `eco2` | the repeater ECO rounds on the routed database (leaves split at macros, setup, slew and hold repair, then a route of the changed nets or of the whole layout); not on the path to the final layout, since their routes did not converge; they were last run in eco 10 (runs/14_eco_9_and_routed_wire_calibration.rst, recorded at e364723), and neither the build nor CI runs them |
 | `make handoff` | from the final database: the TT Liberty view, standalone constraints per mode and corner, the scan chain definition (STIL), the pin order as placed, the clock report and a manifest in `build/flow/handoff/`, each view read back by the tool that consumes it (Integration notes, Hand-off views) |
 | `make handoff-fault` | each hand-off check on a damaged copy of its input, on which it must fail |
-| `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` in full (passes only on SIGNOFF PASS), then each check of our own below; a table of every step is written to `build/signoff/steps/summary.txt` |
+| `make signoff` | the whole flow from a clean checkout to GDS, `signoff run` in full (passes only on SIGNOFF PASS), then each check of our own below; a table of every step is written to `build/signoff/steps/summary.txt`. With `SIGNOFF_RECORD=1` the sign-off run also writes its main figures to runs/signoff.csv (`--record`), as it must after a change that moves them; without it, its record check compares with that file |
 | `make clock-report-file` | the hand-off clock report, `build/flow/reports/clock_report.txt` |
 | `make layout-picture` | the routed layout picture from the final GDS, copied to `runs/route_layout.png` outside the target |
 | `make floorplan-picture` | the floorplan picture from the final database (macros named, cells coloured by unit), copied to `runs/floorplan.png` outside the target |
