@@ -1,7 +1,7 @@
 Detailed route of the changed RTL (route 11)
 ============================================
 
-``make signoff THREADS=8 SIGNOFF_RECORD=1`` was meant to run from groute 11 (runs/17_write_yield_and_reset_edges.rst) through the route, repeater, threshold-voltage and final stages to sign-off and the own checks. It was started as ``make signoff THREADS=8`` at 4fa2a4d's flow scripts (the record flag was added to mk/checks.mk while the route ran, and no stage's inputs changed). ``make`` found synthesis to global route up to date and began with the route stage. The route stage took 5 h 9 min, and the make was stopped by its process group when the repeater stage started, so that the session could end with nothing running. 6_route.odb is written; no later stage has run.
+``make signoff THREADS=8`` was started at e8c6b59 in the build folder kept from groute 11 (runs/17_write_yield_and_reset_edges.rst), to run the route, repeater, threshold-voltage and final stages, sign-off and the own checks. ``make`` found synthesis to global route up to date and began with the route stage. While it ran, ``SIGNOFF_RECORD`` was added to mk/checks.mk (4fa2a4d), which no stage reads. The route stage took 5 h 9 min, and the make was stopped by its process group when the repeater stage started, so that the session could end with nothing running. 6_route.odb is written; no later stage has run.
 
 Route 11
 --------
