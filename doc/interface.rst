@@ -491,7 +491,7 @@ The counters are 32 bits and wrap. They count in the core and are cleared by the
 Resets
 ------
 
-Every reset input is asynchronous and active low, and may fall at any time. Each is synchronized in its domain with three flops. The logic behind it enters reset at the second rising edge of its clock after the input falls, or at the third if the input falls within a flop's setup time of an edge. It leaves reset at the third rising edge of its clock after the input rises, and the first transfer is taken at the fourth. The lengths below hold with the clocks running. In test mode the resets have no effect.
+Every reset input is asynchronous and active low, and may fall at any time. Each is synchronized in its domain with three flops. The logic behind it enters reset at the second rising edge of its clock after the input falls. It leaves reset at the third rising edge of its clock after the input rises, and the first transfer is taken at the fourth. If a reset input changes within a flop's setup time of an edge, each edge that this specification gives for that change can come one edge later. The lengths below hold with the clocks running. In test mode the resets have no effect.
 
 .. list-table::
    :header-rows: 1

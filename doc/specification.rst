@@ -154,7 +154,7 @@ Effect of each reset
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-The lengths hold with the clocks running. A domain's flops take the synchronized reset at every edge from the second after the input falls (the third if it falls within setup time of an edge) to the third after it rises. A reset of N cycles of its own clock therefore reaches its own flops at N + 1 edges at least, and a flop needs only one. Each minimum length also gives every clock that the reset reaches at least four edges while the input is low, which covers a reset asserted in any cycle of a transfer between clocks.
+The lengths hold with the clocks running. A domain's flops take the synchronized reset at every edge from the second after the input falls to the third after it rises, each one edge later if the input changes within setup time of an edge. A reset of N cycles of its own clock therefore reaches its own flops at N + 1 edges at least, and a flop needs only one. Each minimum length also gives every clock that the reset reaches at least four edges while the input is low, which covers a reset asserted in any cycle of a transfer between clocks.
 
 .. list-table::
    :header-rows: 1
