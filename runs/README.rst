@@ -726,3 +726,33 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - 0 after iteration 13 (4 h 58 min, peak 42.6 GB)
      - wire 1,444,906 um, 1,642,594 vias; 33 slew pins over at SS, worst 521.0 ps
      - 18_route_11.rst
+   * - repeat 2, vt 4, final 14
+     - 8573ff7
+     - ``make signoff THREADS=8 SIGNOFF_RECORD=1`` from route 11: repeaters (23 drivers made SL, 6 repeaters, a route of the 12 changed nets, 2 h 2 min), the threshold-voltage ECO (24 min) and the final stage (12 min)
+     - +11.9 ps (-15.9 ps on 6 endpoints before the ECO); 57 cells changed flavour
+     - 0
+     - SS +25.1 ps, FF +6.6 ps func; shift SS +11.0 ps, FF +7.6 ps
+     - none on the 12 nets
+     - 0 after the router's iterations (one attempt, no DRT-1231; 1 h 40 min, peak 43.8 GB)
+     - 0 slew pins at SS; 103,858 standard cells, SLVT 5.3%
+     - 19_final_14_signoff_9.rst
+   * - signoff 9
+     - 8573ff7
+     - ``signoff run --record`` on final 14 (1 h 26 min), writes runs/signoff.csv
+     - every setup item met at SS, TT and FF (+11.9 ps at SS)
+     - 0
+     - every hold item met (+6.6 ps at FF in func)
+     - n/a
+     - routing, DRC and LVS met
+     - SIGNOFF PASS: 28 groups passed; slew worst 319.2 ps at SS (limit 320); excepted endpoints 676
+     - 19_final_14_signoff_9.rst
+   * - make signoff 14
+     - 8573ff7
+     - the 21 own steps of ``make signoff`` on final 14, run beside signoff 9 in a second make (``SIGNOFF_STEPS``, ``STEPS_DIR``), 1 h 15 min
+     - as signoff 9
+     - 0
+     - as signoff 9
+     - n/a
+     - as signoff 9
+     - 20 of 21 steps passed; bench-faults failed 13 of 16 on expected texts of the RTL before the write yield (fixed in 33d752f, then 16 of 16); every own clock target met (clock 14)
+     - 19_final_14_signoff_9.rst

@@ -2,11 +2,11 @@
 
 Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes cells of 64 to 256 bytes from the fabric PCS on a 512-bit bus at clk_rx, stores them in eight 2 KB SRAM banks at clk_core (1.0625 GHz), restores sequence order for each of eight sources, and packs them byte-aligned onto a 1,024-bit valid/ready packet bus at clk_tx. clk_rx and clk_tx are divided by 2 and 4 from clk_core on the block, and the paths between the three clocks are timed as synchronous paths. It is one flat level, `moreen_rob`, in ASAP7 with nine SRAM macros.
 
-![Floorplan of final 13](runs/floorplan.png)
+![Floorplan of final 14](runs/floorplan.png)
 
-The picture is the floorplan of final 13, drawn from its database by `make floorplan-picture`: the eight data banks and the descriptor register file named, and the cells coloured by the unit that their flip-flops or output cones belong to. The routed layout of the same run is in runs/route_layout.png (`make layout-picture`).
+The picture is the floorplan of final 14, drawn from its database by `make floorplan-picture`: the eight data banks and the descriptor register file named, and the cells coloured by the unit that their flip-flops or output cones belong to. The routed layout of the same run is in runs/route_layout.png (`make layout-picture`).
 
-**Status: not signed off.** The RTL changed after the last signed-off layout. Two design faults were mended, bank writes that yield to chunk reads so that the packet bus carries a full beat at every clk_tx edge while stored cells wait, and domain reset synchronizers whose output changes only at an edge of its own clock (runs/17_write_yield_and_reset_edges.rst). The RTL checks pass on the new RTL (bench 3), and the own reset check passes on the RTL and the synthesized netlist. A new layout run of the changed RTL has reached detailed route by `make` (groute 11: no overflow, +43.2 ps at SS, every clock target met on the guides; route 11: no router violation after 14 iterations, runs/18_route_11.rst). The repeater and threshold-voltage stages, the final stage, sign-off and the own checks after the tree have not been run on it. The figures below from signoff 8 and clock 13 are of final 13, the layout of the RTL before these changes, which read SIGNOFF PASS (signoff 8, runs/16_slew_repeaters.rst) and no longer matches the RTL. Final 13's stages from the repeaters on were built by `make`, but route 9's global route was resumed outside make after a session ended for memory.
+**Status: signed off (SIGNOFF PASS, signoff 9 on final 14).** Final 14 is the layout of the present RTL, with bank writes that yield to chunk reads and domain resets taken in only at an edge of their clock (runs/17_write_yield_and_reset_edges.rst): route 11 (runs/18_route_11.rst), repeaters on its 6 slowest nets, the threshold-voltage ECO and the final stage, built by `make` (runs/19_final_14_signoff_9.rst). `signoff run --record` on it reads SIGNOFF PASS with 28 groups passed, and every own check passes on it (make signoff 14), `bench-faults` after its expected errors were brought up to the present RTL (33d752f). Final 14 was not built in one `make` from a clean checkout: synthesis to global route were built in an earlier session in the same build folder, and the route and the stages after it by two later runs of `make signoff` there.
 
 ## RTL freeze
 
@@ -14,32 +14,32 @@ The RTL was frozen at commit a2a3cc0. After the freeze an RTL change needs a rea
 
 ## Targets and results
 
-Figures come from the runs named in runs/README.rst. "signoff 8" is the whole `signoff run --record` on final 13, which is route 9 (the cts 13 tree, the calibrated global route g10 and its detailed route) with repeaters on its 7 slowest nets and the threshold-voltage ECO (runs/16_slew_repeaters.rst); "clock 13" is the own clock report on final 13's extraction, and "bench" the sign-off bench run at the commit that carries this README. The SRAM banks and the descriptor RAM are timed from their typical views with a 10% derate at every corner, so every figure that passes through them (setup, hold, data slew, power and IR drop) is an *estimate*. Rows naming signoff 1 or own 1 (the first routed layout, final 1) were not measured again on a later layout.
+Figures come from the runs named in runs/README.rst. "signoff 9" is the whole `signoff run --record` on final 14, which is route 11 (the changed RTL's placement, tree, global route and detailed route) with repeaters on its 6 slowest nets and the threshold-voltage ECO (runs/19_final_14_signoff_9.rst); "clock 14" is the own clock report on final 14's extraction, and "bench" the bench group of signoff 9, whose RTL is that of the commit that carries this README. The SRAM banks and the descriptor RAM are timed from their typical views with a 10% derate at every corner, so every figure that passes through them (setup, hold, data slew, power and IR drop) is an *estimate*. Rows naming signoff 1, signoff 3 or own 1 were not measured again on a later layout.
 
 | target (specification) | limit | measured | run | status |
 |---|---|---|---|---|
-| clk_core period, setup | no negative slack | met at SS, TT and FF in func and shift; +10.5 ps at SS (*estimate*), from -82.9 ps on 103 endpoints before the threshold-voltage ECO (signoff 5 on final 10: -301.1 ps) | signoff 8 | met |
-| hold, both modes | no negative slack | met at SS, TT and FF in func and shift; +7.4 ps at FF in func and +2.3 ps in shift (*estimate*; signoff 5: -6.0 ps) | signoff 8 | met |
+| clk_core period, setup | no negative slack | met at SS, TT and FF in func and shift; +11.9 ps at SS (*estimate*), from -15.9 ps on 6 endpoints before the threshold-voltage ECO | signoff 9 | met |
+| hold, both modes | no negative slack | met at SS, TT and FF in func and shift; +6.6 ps at FF in func and +7.6 ps in shift (*estimate*) | signoff 9 | met |
 | output hold, shift | no negative slack | met (signoff 1: -8.7 ps at FF, 21 ports) | signoff 3 | met |
 | packet_bytes_per_cycle | at least 32 | 32.00 (workload), 32.00 at 64, 80, 128, 192 and 256 bytes; a full beat at every clk_tx edge in the drain after back-pressure (65, 97 and 225 bytes) and in sixteen line-rate runs of mixed lengths | bench | met |
 | first_byte_cycles | at most 32 | 32 (rows 1 to 3, worst phase) | bench | met, no margin |
-| fabric bytes per core cycle, arbitrary lengths | no credit wait | 30.54, no wait | bench | met |
+| fabric bytes per core cycle, arbitrary lengths | no credit wait | 30.55, no wait | bench | met |
 | coverage | 90% of lines and branches | 100% and 100% | bench | met |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff 1 | met |
-| gate-level runs | every run passes | 24 of 24 on the final netlist (signoff 1: 0 of 24) | signoff 8 | met |
-| clock insertion from clk_core | 350 ps clk_core, 420 ps clk_rx and clk_tx | SS: 316.0, 321.2, 321.0 ps max; FF: 217.6, 222.8, 206.4 ps (routed extraction) | clock 13 | met |
-| skew within a domain | 80 ps | clk_core 43.6 ps at SS, 34.9 at FF; clk_rx 47.1 and 47.8, clk_tx 31.0 and 20.1 | clock 13 | met |
-| crossing skew, clk_core with clk_rx and clk_tx | 80 ps | every pair within -33.9 to +32.9 ps at SS and -33.0 to +29.0 ps at FF | clock 13 | met |
-| clock pin slew | 60 ps at TT | 53.1 ps worst, no pin over (signoff 6 on route 8's tree: 119.4 ps, 14 pins) | signoff 8 | met |
-| data slew | Liberty's 320 ps | no pin over; worst 318.9 ps at SS, 305.1 at TT, 319.8 at FF (*estimate*; signoff 7 on final 12: 43 pins over at SS, worst 0.715 ns) | signoff 8 | met, 0.2 ps of margin at FF |
-| SLVT share | at most 28% | 5.4% of 102,905 cells (final 13) | check-vt | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff 9 | met |
+| gate-level runs | every run passes | 24 of 24 on the synthesis and final netlists | signoff 9 | met |
+| clock insertion from clk_core | 350 ps clk_core, 420 ps clk_rx and clk_tx | SS: 328.5, 318.9, 312.4 ps max; FF: 220.2, 222.1, 206.1 ps (routed extraction) | clock 14 | met |
+| skew within a domain | 80 ps | clk_core 57.4 ps at SS, 38.9 at FF; clk_rx 48.9 and 44.3, clk_tx 24.9 and 18.4 | clock 14 | met |
+| crossing skew, clk_core with clk_rx and clk_tx | 80 ps | every pair within -41.2 to +39.0 ps at SS and -35.0 to +32.0 ps at FF | clock 14 | met |
+| clock pin slew | 60 ps at TT | 50.1 ps worst, no pin over | signoff 9 | met |
+| data slew | Liberty's 320 ps | no pin over; worst 319.2 ps at SS, 301.5 at TT, 293.8 at FF (*estimate*; route 11 before the repeater stage: 33 pins over at SS, worst 521.0 ps) | signoff 9 | met, 0.8 ps of margin at SS |
+| SLVT share | at most 28% | 5.3% of 103,858 cells (final 14) | check-vt | met |
 | outline, starting utilization | about 2:1, 53% | 306.2 x 154.4 um, 52.9% | own 1 | met |
-| placed cells | about 100,000 (Cells and area, derived from the synthesis netlist; the requirements estimated 48,000) | 102,905 standard cells in final 13, taps, fill and decap left out; 94,752 at place 4 | check-vt, place 4 | met |
-| static IR drop | 3% per rail | 0.83% and 0.89% on the two rails, 6.24 mV worst (static, ideal supplies at the M9 pins); power 108.6 mW with the workload at TT (*estimate*) | signoff 8 | met |
-| routing layers | signals M1 to M7, power M8 and M9 | as set; no router violation (route 9 and the repeater route) | signoff 8 | met |
-| DRC | clean | no marker on the judged rules (258 rules of the kit's deck) | signoff 8 | met |
-| LVS, antennas | clean | LVS 7 of 7, no open among 105,684 nets (metal traced to pins; the kit has no device deck); no antenna rules in the kit | signoff 8 | met |
-| scan chains | 32, one domain each, within 10% | 32 chains of 297 to 533 flops, the longest 5.5% over an even share of 16,170 (the clk_ring domain's 297 flops make one short chain); each shifted through on the routed netlist | own 1 | met for the longest chain; the ring chain is short |
+| placed cells | about 100,000 (Cells and area, derived from the synthesis netlist; the requirements estimated 48,000) | 103,858 standard cells in final 14, taps, fill and decap left out; 94,865 in synth 5 | check-vt, synth 5 | met |
+| static IR drop | 3% per rail | 0.91% on VDD and 0.89% on VSS, 6.35 mV worst (static, ideal supplies at the M9 pins); power 108.1 mW with the workload at TT (*estimate*) | signoff 9 | met |
+| routing layers | signals M1 to M7, power M8 and M9 | as set; no router violation (route 11 and the repeater route) | signoff 9 | met |
+| DRC | clean | no marker on the judged rules (258 rules of the kit's deck) | signoff 9 | met |
+| LVS, antennas | clean | LVS 7 of 7, no open among 106,637 nets (metal traced to pins; the kit has no device deck); no antenna rules in the kit | signoff 9 | met |
+| scan chains | 32, one domain each, within 10% | 32 chains of 297 to 534 flops, the longest 5.2% over an even share of 16,240 (the clk_ring domain's 297 flops make one short chain); each shifted through on the final netlist | make signoff 14 (hand-off trace, scan-shift) | met for the longest chain; the ring chain is short |
 
 The figures of the new netlist at each stage before the ECO (placement, tree, global route and routes 6 to 8) are in runs/targets_before_eco.md.
 
