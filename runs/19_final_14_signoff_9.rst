@@ -81,7 +81,12 @@ Own checks (make signoff 14)
 - ``phase_frozen``, both runs: the frozen core phase now makes a chunk read meet a word not written since the last read, and rob_bank's own simulation check stops the run before the bench's checks report. The patch now also takes those bank checks out, so that the bench's reset checks are the ones exercised.
 - ``receive_not_held``, crossings run: the same credit count check fails first on another source (source 2, expected 0 and 4, where it was source 3, 0 and 8); the crossings run of ``phase_frozen`` fails on an unknown tag of another cell.
 
-With those expected texts (33d752f), ``tests/bench_faults/run.sh`` caught 16 of 16 runs on 8 patches (18:02), and ``make bench-faults`` again at 33d752f after the sign-off. The step was not run again inside the second make, so its summary still shows the failure. The check reads only the RTL and the bench, not the layout.
+With those expected texts (33d752f), ``tests/bench_faults/run.sh`` caught 16 of 16 runs on 8 patches (18:02), and ``make bench-faults`` again at 33d752f after the sign-off. The check reads only the RTL and the bench, not the layout.
+
+Make signoff 15
+---------------
+
+The 21 own steps were then run once more at 978ad50, in one make on final 14 (``make signoff THREADS=8 SIGNOFF_STEPS="<every step but signoff-run>" STEPS_DIR=build/signoff/own_steps_2``, 19:06 to 20:14, 1 h 8 min): ``make signoff: every step passed``, 21 of 21, among them ``bench-faults`` (16 of 16 runs failed as expected on 8 patches), the clock report (every target met) and the hand-off. With signoff 9's ``signoff-run`` step, every step of ``make signoff`` has passed on final 14, in two makes.
 
 Clock 14 (own clock report on final 14, func)
 ---------------------------------------------

@@ -756,3 +756,13 @@ One row a run that reached a stage; figures at SS unless stated. Records of the 
      - as signoff 9
      - 20 of 21 steps passed; bench-faults failed 13 of 16 on expected texts of the RTL before the write yield (fixed in 33d752f, then 16 of 16); every own clock target met (clock 14)
      - 19_final_14_signoff_9.rst
+   * - make signoff 15
+     - 8573ff7
+     - the 21 own steps of ``make signoff`` on final 14 again at 978ad50, in one make (``SIGNOFF_STEPS``, ``STEPS_DIR``), 1 h 8 min
+     - as signoff 9
+     - 0
+     - as signoff 9
+     - n/a
+     - as signoff 9
+     - 21 of 21 steps passed (bench-faults 16 of 16); every own clock target met (clock 14)
+     - 19_final_14_signoff_9.rst

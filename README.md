@@ -6,7 +6,7 @@ Moreen-ROB is the egress cell reorder buffer of one 200G fabric port. It takes c
 
 The picture is the floorplan of final 14, drawn from its database by `make floorplan-picture`: the eight data banks and the descriptor register file named, and the cells coloured by the unit that their flip-flops or output cones belong to. The routed layout of the same run is in runs/route_layout.png (`make layout-picture`).
 
-**Status: signed off (SIGNOFF PASS, signoff 9 on final 14).** Final 14 is the layout of the present RTL, with bank writes that yield to chunk reads and domain resets taken in only at an edge of their clock (runs/17_write_yield_and_reset_edges.rst): route 11 (runs/18_route_11.rst), repeaters on its 6 slowest nets, the threshold-voltage ECO and the final stage, built by `make` (runs/19_final_14_signoff_9.rst). `signoff run --record` on it reads SIGNOFF PASS with 28 groups passed, and every own check passes on it (make signoff 14), `bench-faults` after its expected errors were brought up to the present RTL (33d752f). Final 14 was not built in one `make` from a clean checkout: synthesis to global route were built in an earlier session in the same build folder, and the route and the stages after it by two later runs of `make signoff` there.
+**Status: signed off (SIGNOFF PASS, signoff 9 on final 14).** Final 14 is the layout of the present RTL, with bank writes that yield to chunk reads and domain resets taken in only at an edge of their clock (runs/17_write_yield_and_reset_edges.rst): route 11 (runs/18_route_11.rst), repeaters on its 6 slowest nets, the threshold-voltage ECO and the final stage, built by `make` (runs/19_final_14_signoff_9.rst). `signoff run --record` on it reads SIGNOFF PASS with 28 groups passed, and every own check passes on it (make signoff 15, 21 of 21 steps, after `bench-faults`'s expected errors were brought up to the present RTL in 33d752f). Final 14 was not built in one `make` from a clean checkout: synthesis to global route were built in an earlier session in the same build folder, and the route and the stages after it by two later runs of `make signoff` there.
 
 ## RTL freeze
 
@@ -39,7 +39,7 @@ Figures come from the runs named in runs/README.rst. "signoff 9" is the whole `s
 | routing layers | signals M1 to M7, power M8 and M9 | as set; no router violation (route 11 and the repeater route) | signoff 9 | met |
 | DRC | clean | no marker on the judged rules (258 rules of the kit's deck) | signoff 9 | met |
 | LVS, antennas | clean | LVS 7 of 7, no open among 106,637 nets (metal traced to pins; the kit has no device deck); no antenna rules in the kit | signoff 9 | met |
-| scan chains | 32, one domain each, within 10% | 32 chains of 297 to 534 flops, the longest 5.2% over an even share of 16,240 (the clk_ring domain's 297 flops make one short chain); each shifted through on the final netlist | make signoff 14 (hand-off trace, scan-shift) | met for the longest chain; the ring chain is short |
+| scan chains | 32, one domain each, within 10% | 32 chains of 297 to 534 flops, the longest 5.2% over an even share of 16,240 (the clk_ring domain's 297 flops make one short chain); each shifted through on the final netlist | make signoff 15 (hand-off trace, scan-shift) | met for the longest chain; the ring chain is short |
 
 The figures of the new netlist at each stage before the ECO (placement, tree, global route and routes 6 to 8) are in runs/targets_before_eco.md.
 
